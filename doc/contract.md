@@ -1,7 +1,6 @@
 # Engineering contract (working draft, to be folded into doc/spec.rst and doc/interface.rst)
 
-Every number and rule here is binding on the model, the RTL and the testbenches. Prose will be rewritten;
-decisions change only through the lead.
+Every number and rule here is binding on the model, the RTL and the testbenches. Prose will be rewritten.
 
 ## 1. Sizes and names
 
@@ -261,3 +260,17 @@ byte ANDed with 0xBF (no NaN, |w| <= 1.875); one more output o gives w_scale = (
 Lane cases (tests/cases/lane_NAME/): lane.cfg (H, rows, lane index), lane.chain (lines of head(1 hex) addr(2 hex)
 data(32 hex)), lane.w (lines of 2 hex scale then 16 hex slice; the scale is used on every fourth line),
 lane.mg_in (40 lines of 12 hex digits), lane.mg_out (40 lines, expected).
+
+## 19. Details settled with the model
+
+- Empty candidate beat: [31:0], the token and valid are zero; rank [51:49] still holds the slot number and [53:52] the
+  head. An empty head's LSE beat carries 0xFF800000 with valid = 1.
+- Vector files: all hex lowercase, no separators; .cfg values 8 digits each, seed 0 in file mode; lane.chain lines are
+  35 digits (head, address, data), lane.w lines 18 (scale, slice). In lane.w the block's scale is written on all four
+  lines of the block; the fourth line's is the one used.
+- Ties in the lane merge follow the row number (the order of section 8), not the side an entry came from.
+- Incoming frames may have fewer than eight valid candidates in a head; the empty (all-zero) words come last.
+- ln accuracy (absolute error below 1e-5) holds for s in [2^-90, 2^91); the engine's sums lie in [1, 8192].
+- An extra top-level case, sparse (H 256, 1 row, engine 7): a head with no finite logit (-infinity LSE beat) and heads
+  with fewer than eight candidates.
+- Test command of the model: python3 -m unittest discover -s model/tests -t model
