@@ -2,7 +2,7 @@
 package lmh_pkg;
 
   // Sizing
-  localparam int LANE_WEIGHTS = 8;
+  localparam int LANE_WEIGHTS = 4;
   localparam int LANES = 8;
   localparam int HEADS = 4;
   localparam int MAX_HIDDEN = 4096;
@@ -40,5 +40,34 @@ package lmh_pkg;
   localparam logic [11:0] REG_CYCLE_COUNT = 12'h030;
 
   localparam logic [31:0] ENGINE_ID = 32'h4C4D_4801;
+
+  // Commands sent from the registers to the core
+  localparam int COMMAND_BITS = 34;
+  localparam logic [1:0] COMMAND_START = 2'd0;
+  localparam logic [1:0] COMMAND_POWER_UP = 2'd1;
+  localparam logic [1:0] COMMAND_POWER_DOWN = 2'd2;
+  localparam logic [1:0] COMMAND_POWER_TIMES = 2'd3;
+
+  // Step phase and power state as STATUS shows them
+  localparam logic [2:0] PHASE_IDLE = 3'd0;
+  localparam logic [2:0] PHASE_POWER_WAIT = 3'd1;
+  localparam logic [2:0] PHASE_LOAD = 3'd2;
+  localparam logic [2:0] PHASE_COMPUTE = 3'd3;
+  localparam logic [2:0] PHASE_MERGE = 3'd4;
+  localparam logic [2:0] PHASE_DISCARD = 3'd5;
+  localparam logic [1:0] POWER_OFF = 2'd0;
+  localparam logic [1:0] POWER_UP = 2'd1;
+  localparam logic [1:0] POWER_ON = 2'd2;
+  localparam logic [1:0] POWER_DOWN = 2'd3;
+
+  // Status levels and events sent from the core to the registers
+  localparam int STATUS_BITS = 70;
+  localparam int EVENT_BITS = 6;
+  localparam int EVENT_STEP_END = 0;
+  localparam int EVENT_DONE = 1;
+  localparam int EVENT_HS_TLAST = 2;
+  localparam int EVENT_POWER_LOSS = 3;
+  localparam int EVENT_BUSY = 4;
+  localparam int EVENT_NONFINITE = 5;
 
 endpackage
