@@ -1,0 +1,7 @@
+# Team tools, as the Makefile calls them: gatesyn synthesizes, laypnr places and routes
+# (taking OpenROAD's commands and the flow's scripts), eqcheck proves netlists against the RTL.
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT_EXE = /usr/local/bin/laypnr
+LAYOUT = $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit
+PROVE = python3 tools/prove.py
