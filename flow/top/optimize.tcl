@@ -1,0 +1,3 @@
+# Registers whose loads lie far apart along the band (lane resets, step configuration, clamp enable) are
+# copied by placement and setup repair, each copy near its share of the loads.
+set_opt_config -copy_registers any
