@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is a run of the flow that decided something, with its record beside this file. Timing is read
+at SS (0.63 V, 100 C) after placement, with ideal clocks, the clock uncertainty and 5% derates (10% on
+the SRAMs), so hold figures are indicative only. Figures that rest on the SRAMs' typical-only Liberty,
+or at the top on the lane's Liberty written from the placed lane, are estimates. No run has reached
+routing yet, so no DRC count exists.
+
+=======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
+Run                      Stage reached   WNS (ps)  TNS (ps)   Hold      Overflow  DRC      Area (um2)  Record
+=======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
+lane synthesis 1         synthesis       (met)     (met)      n/a       n/a       n/a      10,064      `Lane record`_
+lane placement 1         placement       +17.1     0          +20.6     0         not run  11,009      `Lane record`_
+top synthesis 1          synthesis       (-39)     n/a        n/a       n/a       n/a      88,836      `Top record`_
+top placement 1          placement       -364.2    -36,542    +25.8     n/a       not run  n/a         `Top record`_
+top placement 2          placement       -3,203.5  -224,044   +23.0     n/a       not run  n/a         `Top record`_
+top placement 3          placement       -5,457.1  -183,997   +26.1     n/a       not run  n/a         `Top record`_
+top placement 4          placement       -395.6    -53,411    +25.0     n/a       not run  163,175     `Top record`_
+top placement 5          placement       -329.8    -50,768    +25.9     n/a       not run  163,450     `Top record`_
+top placement 6          placement       -2,410.2  -980,161   -0.8      n/a       not run  n/a         `Top record`_
+top placement 7          placement       -472.9    -66,669    +20.3     n/a       not run  n/a         `Top record`_
+top placement 8          placement       -341.1    -39,616    +25.8     0         not run  163,226     `Top record`_
+top placement 9          placement       -324.6    -15,995    +25.5     0         not run  163,222     `Top record`_
+=======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
+
+Synthesis figures in parentheses are the synthesis tool's own estimate of the layout. Areas are the
+placed design (cells and macros), or for synthesis the netlist with its macros; at the top the lanes
+count as macros.
+
+.. _Lane record: lane-place-1.rst
+.. _Top record: top-place-1.rst
