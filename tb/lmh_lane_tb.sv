@@ -1,4 +1,4 @@
-// Lane testbench: chain and merge latency, merge frames against the model, sustained compute
+// Lane testbench for the chain and merge latencies, the model's merge frames and a sustained compute
 module lmh_lane_tb;
   import lmh_pkg::*;
 
@@ -133,7 +133,7 @@ module lmh_lane_tb;
     end
   end
 
-  // Chain monitor: every word leaves unchanged, in order, a fixed time after it entered
+  // Chain monitor. Every word must leave unchanged, in order, a fixed time after it entered.
 
   logic [CHAIN_BITS+CHAIN_ADDR_BITS+1:0] chain_sent[$];
   int chain_sent_cycle[$];
@@ -167,7 +167,7 @@ module lmh_lane_tb;
     end
   end
 
-  // Merge monitor: latency by slot and dense 40-word frames
+  // Merge monitor, with latency by slot and dense 40-word frames
 
   int merge_in_cycle[FRAME_WORDS];
   int merge_in_index = 0;
@@ -251,7 +251,7 @@ module lmh_lane_tb;
     return 1'b1;
   endfunction
 
-  // Each file must hold exactly the lines expected: the entry after the last must keep its marker.
+  // Each file must hold exactly the lines expected, so the entry after its last line keeps its marker.
   task automatic load_case(input string name, output bit ok);
     string base;
     base = {"tests/cases/", name, "/lane"};
@@ -342,7 +342,7 @@ module lmh_lane_tb;
     @(posedge clk);
   endtask
 
-  // Waits for the last chain word on the east pins; the first slice may follow in the next cycle.
+  // Waits for the last chain word on the east pins. The first slice may follow in the next cycle.
   task automatic finish_chain(input int words);
     hs_in_valid <= 1'b0;
     for (int i = 0; i < 20 && chain_out_count < words; i++) @(posedge clk);
@@ -455,7 +455,7 @@ module lmh_lane_tb;
              case_hidden, case_rows, case_lane, sts_nonfinite, FRAME_WORDS - mismatches);
   endtask
 
-  // Contract's weight generator and the workload's hidden states
+  // Weight generator of the test vectors, and the workload's hidden states
 
   function automatic logic [31:0] xorshift32(input logic [31:0] state);
     logic [31:0] next;
@@ -495,7 +495,7 @@ module lmh_lane_tb;
     @(posedge clk);
     start_step(hidden, rows, WORKLOAD_LANE);
 
-    // Hidden states: bytes from xorshift32, ANDed with 0xBF like the weights
+    // Hidden states are xorshift32 bytes ANDed with 0xBF, like the weights
     chain_out_count = 0;
     state = WORKLOAD_HIDDEN_SEED;
     for (int head = 0; head < HEADS; head++) begin
@@ -511,7 +511,7 @@ module lmh_lane_tb;
     finish_chain(hidden / 4);
     final_must_be_low <= 1'b1;
 
-    // Weights: the lane's slice of each generated beat, its block scale from beat (lane / 2) of the block
+    // Each generated beat gives the lane its slice, and beat (lane / 2) of a block gives its scale
     compute_start_ns = $realtime;
     state = WORKLOAD_WEIGHT_SEED;
     block_scale = '0;
@@ -537,7 +537,7 @@ module lmh_lane_tb;
       fail("sts_nonfinite set, but every workload logit is finite");
     end
 
-    // No expected frame for the workload: check what must hold for 32 finite rows and an empty frame in
+    // The workload has no expected frame, so we check what must hold for 32 finite rows and an empty frame in
     mismatches = errors;
     for (int head = 0; head < HEADS; head++) begin
       logic [45:0] maximum;
