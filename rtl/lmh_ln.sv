@@ -1,5 +1,5 @@
 // Natural logarithm of a positive normal FP32 value, one argument a cycle,
-// result seven cycles later. We read log2 of the significand from a 128-step
+// result eight cycles later. We read log2 of the significand from a 128-step
 // table with linear interpolation, append it to the unbiased exponent as a
 // fixed-point log2, multiply by ln(2) and round the product once to FP32.
 module lmh_ln (
@@ -10,7 +10,7 @@ module lmh_ln (
   output logic [31:0] result
 );
 
-  localparam int LATENCY = 7;
+  localparam int LATENCY = 8;
   localparam logic [23:0] LN_2 = 24'd11629080;
   localparam int LN_2_BITS = 10;
 
@@ -38,10 +38,25 @@ module lmh_ln (
     s1_rest <= s[15:0];
   end
 
-  // Stage 2: interpolation step
+  // Stage 2: interpolation step, as two partial products. A whole 18 x 16
+  // multiply does not fit one cycle at SS.
+  logic        p2_valid;
+  logic [7:0]  p2_exponent;
+  logic [23:0] p2_base;
+  logic [25:0] p2_low;
+  logic [25:0] p2_high;
+
+  always_ff @(posedge clk) begin
+    p2_valid <= s1_valid;
+    p2_exponent <= s1_exponent;
+    p2_base <= s1_base;
+    p2_low <= s1_slope * s1_rest[7:0];
+    p2_high <= s1_slope * s1_rest[15:8];
+  end
+
   logic [33:0] step;
 
-  assign step = s1_slope * s1_rest;
+  assign step = {p2_high, 8'd0} + {8'd0, p2_low};
 
   logic        s2_valid;
   logic [7:0]  s2_exponent;
@@ -49,9 +64,9 @@ module lmh_ln (
   logic [17:0] s2_step;
 
   always_ff @(posedge clk) begin
-    s2_valid <= s1_valid;
-    s2_exponent <= s1_exponent;
-    s2_base <= s1_base;
+    s2_valid <= p2_valid;
+    s2_exponent <= p2_exponent;
+    s2_base <= p2_base;
     s2_step <= step[33:16];
   end
 
