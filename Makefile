@@ -14,7 +14,8 @@ PYTHON ?= python3
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_SL
 
 .PHONY: all test test-scripts signoff-design lane-synth lane-floorplan lane-place lane-check lane-equiv \
-        lane-early lane-image lane-views lane-congestion top-synth top-floorplan top-place top-early top-image \
+        lane-early lane-image lane-views lane-congestion lane-cts lane-grt lane-route lane-final lane-gds lane-final-check \
+        lane-columns lane-ir-estimate test-clock-check lane-signoff top-synth top-floorplan top-place top-early top-image \
         top-congestion top-bumps clean-lane clean-top FORCE
 all: lane-place top-place
 
@@ -100,6 +101,102 @@ lane-image: $(LANE_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(LANE_RESULTS)/3_place.def IMAGE=$(LANE)/lmh_lane_placed.png RESOLUTION=0.25 \
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/image.tcl
 
+# Lane clock tree, with setup and hold repaired at both corners
+$(LANE)/stamps/cts: FORCE
+	$(PYTHON) scripts/stamp.py $@ flow/lane/config.mk flow/lane/cts_pre.tcl flow/lane/cts_post.tcl $(LANE_SDC)
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE)/stamps/cts
+	$(LANE_ORFS) do-cts
+	ODB=$@ DEF=$(@:.odb=.def) $(LAYOUT) flow/write_def.tcl
+
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+
+# Global route, with setup and hold repaired on its parasitics; it stops on overflow or far-off timing
+$(LANE)/stamps/grt: FORCE
+	$(PYTHON) scripts/stamp.py $@ flow/lane/config.mk flow/lane/grt_post.tcl
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE)/stamps/grt
+	$(LANE_ORFS) do-5_1_grt
+	ODB=$@ DEF=$(@:.odb=.def) $(LAYOUT) flow/write_def.tcl
+
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+
+# Detailed route and filler cells, then the final database with its extracted parasitics
+$(LANE)/stamps/route: FORCE
+	$(PYTHON) scripts/stamp.py $@ flow/lane/config.mk
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb $(LANE)/stamps/route
+	$(LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+lane-route: $(LANE_RESULTS)/5_route.odb
+
+$(LANE)/stamps/final: FORCE
+	$(PYTHON) scripts/stamp.py $@ flow/lane/config.mk flow/lane/final_post.tcl
+
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb $(LANE)/stamps/final
+	$(LANE_ORFS) do-finish
+	$(PYTHON) tools/check_log.py $(LANE)/orfs/logs/asap7/lmh_lane/base/[456]_*.log
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
+	$(LANE_ORFS) do-gds
+
+LANE_FINAL = $(LANE)/final
+
+$(LANE_FINAL)/lmh_lane.def: $(LANE_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(LANE_RESULTS)/6_final.def $@
+	cp $(LANE_RESULTS)/6_final.v $(LANE_FINAL)/lmh_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_FINAL)/lmh_lane.spef
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_FINAL)/lmh_lane.sdc
+
+$(LANE_FINAL)/lmh_lane.gds: $(LANE_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+lane-final: $(LANE_FINAL)/lmh_lane.def
+lane-gds: $(LANE_FINAL)/lmh_lane.gds
+
+# Our own checks on the routed lane: floorplan rules, SLVT share and utilization at synthesis, and the
+# clock tree's insertion delay and skew at SS and FF with each SRAM clocked no later than its drivers
+lane-final-check: $(LANE_FINAL)/lmh_lane.def
+	$(PYTHON) scripts/check_floorplan.py --def $(LANE_FINAL)/lmh_lane.def --netlist $(LANE)/synth/lmh_lane.v \
+	  --config flow/lane/config.mk $(addprefix --lef ,$(LANE_LEFS))
+	for corner in SS FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner DEF=$(LANE_FINAL)/lmh_lane.def SPEF=$(LANE_FINAL)/lmh_lane.spef \
+	    SDC=$(LANE_SDC) REPORT=$(LANE_FINAL)/clock_tree_$$corner.rpt \
+	    openroad -no_init -exit scripts/clock_tree.tcl > $(LANE_FINAL)/clock_tree_$$corner.log 2>&1; \
+	  cat $(LANE_FINAL)/clock_tree_$$corner.rpt || exit 1; \
+	  grep -q "^clock_tree $$corner: PASS" $(LANE_FINAL)/clock_tree_$$corner.rpt || exit 1; \
+	done
+
+# M6 tracks that the routed wires use over each SRAM column
+lane-columns: $(LANE_FINAL)/lmh_lane.def
+	$(PYTHON) scripts/column_tracks.py --def $< --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  --lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+
+# Static drop estimate of the routed lane while the sign-off command has no workload for its power:
+# a 20% toggle rate on every net, and the SRAM power of the locked limits added to the SRAMs
+SRAM_MW = $(shell $(PYTHON) -c 'import tomllib; power = tomllib.load(open("signoff/lmh_lane.limits.toml", "rb"))["power"]; \
+            print(" ".join(f"{name} {value}" for name, value in power["macro_mw"].items()))')
+
+lane-ir-estimate: $(LANE_RESULTS)/6_final.odb
+	@mkdir -p $(LANE)/ir
+	PLATFORM_DIR=$(PLATFORM_DIR) ODB=$< SPEF=$(LANE_RESULTS)/6_final.spef SDC=$(LANE_SDC) TOGGLE_RATE=0.2 \
+	  SRAM_MW="$(SRAM_MW)" OUT_DIR=$(LANE)/ir \
+	  $(LAYOUT) tools/ir_estimate.tcl > $(LANE)/ir/estimate.log 2>&1 || { tail -5 $(LANE)/ir/estimate.log; exit 1; }
+	grep -h "mW\|^Net\|Worstcase IR\|Percentage" $(LANE)/ir/estimate.log
+
+# The clock check must fail on the placed lane, which has no tree yet
+test-clock-check: $(LANE_RESULTS)/3_place.odb
+	! PLATFORM_DIR=$(PLATFORM_DIR) CORNER=FF DEF=$(LANE_RESULTS)/3_place.def SDC=$(LANE_SDC) \
+	  REPORT=$(LANE)/clock_tree_placed.rpt openroad -no_init -exit scripts/clock_tree.tcl > $(LANE)/clock_tree_placed.log 2>&1
+	grep -q "has no clock through a built tree" $(LANE)/clock_tree_placed.rpt
+
+# The whole sign-off run of the lane, in its own folder
+LANE_SIGNOFF_OUT ?= $(BUILD)/signoff/lmh_lane
+lane-signoff: $(LANE_FINAL)/lmh_lane.def $(LANE_FINAL)/lmh_lane.gds
+	signoff run $(LANE_SIGNOFF) -j $(THREADS) --out $(LANE_SIGNOFF_OUT)
+
 # Lane views for the top: LEF and one Liberty a corner, each from its own session
 
 LANE_VIEWS = $(LANE)/views
@@ -108,13 +205,14 @@ $(LANE_VIEWS)/lmh_lane_views.sdc: $(LANE_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(LANE_VIEWS)/lmh_lane_SS.lib: $(LANE_RESULTS)/3_place.odb $(LANE_VIEWS)/lmh_lane_views.sdc flow/lane/abstract.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=SS ODB=$< VIEW_SDC=$(LANE_VIEWS)/lmh_lane_views.sdc VIEW_LIB=$@ \
-	  VIEW_LEF=$(LANE_VIEWS)/lmh_lane.lef $(LAYOUT) flow/lane/abstract.tcl > $(LANE_VIEWS)/SS.log 2>&1 \
-	  || { tail -5 $(LANE_VIEWS)/SS.log; exit 1; }
+$(LANE_VIEWS)/lmh_lane_SS.lib: $(LANE_RESULTS)/6_final.odb $(LANE_VIEWS)/lmh_lane_views.sdc flow/lane/abstract.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=SS ODB=$< SPEF=$(LANE_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(LANE_VIEWS)/lmh_lane_views.sdc VIEW_LIB=$@ VIEW_LEF=$(LANE_VIEWS)/lmh_lane.lef \
+	  $(LAYOUT) flow/lane/abstract.tcl > $(LANE_VIEWS)/SS.log 2>&1 || { tail -5 $(LANE_VIEWS)/SS.log; exit 1; }
 
-$(LANE_VIEWS)/lmh_lane_%.lib: $(LANE_RESULTS)/3_place.odb $(LANE_VIEWS)/lmh_lane_views.sdc flow/lane/abstract.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$* ODB=$< VIEW_SDC=$(LANE_VIEWS)/lmh_lane_views.sdc VIEW_LIB=$@ \
+$(LANE_VIEWS)/lmh_lane_%.lib: $(LANE_RESULTS)/6_final.odb $(LANE_VIEWS)/lmh_lane_views.sdc flow/lane/abstract.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$* ODB=$< SPEF=$(LANE_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(LANE_VIEWS)/lmh_lane_views.sdc VIEW_LIB=$@ \
 	  $(LAYOUT) flow/lane/abstract.tcl > $(LANE_VIEWS)/$*.log 2>&1 || { tail -5 $(LANE_VIEWS)/$*.log; exit 1; }
 
 $(LANE_VIEWS)/lmh_lane.lef: $(LANE_VIEWS)/lmh_lane_SS.lib
@@ -196,7 +294,7 @@ top-image: $(TOP_RESULTS)/3_place.odb
 
 # What CI runs
 
-test: test-scripts signoff-design lane-place lane-check lane-equiv lane-early top-early
+test: test-scripts signoff-design lane-place lane-check lane-equiv lane-early test-clock-check top-early
 
 test-scripts:
 	$(PYTHON) scripts/test_check_floorplan.py

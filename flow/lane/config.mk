@@ -13,6 +13,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib
 export SDC_FILE = $(PROJECT_DIR)/constraints/lmh_lane_func.sdc
 
+# Timing corners for repair from placement on: SS and FF, with the SRAMs' typical view in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Floorplan: the outline comes from the synthesized netlist (outline.tcl)
 include $(OUTLINE)
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/lane/pins.tcl
@@ -34,6 +39,21 @@ export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/report_place.tcl
 
+# Clock tree: SRAM clocks held off the tree and hung on it afterwards; the SDC is read again against the
+# built tree before setup and hold are repaired, so the flow's own repair after the tree is skipped
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/lane/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/lane/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LANE_SDC = $(PROJECT_DIR)/constraints/lmh_lane_func.sdc
+export HOLD_SLACK_MARGIN = 10
+
 # Routing: signals on M2 to M6, the grid's M7 straps are the supply pins
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane/grt_post.tcl
+
+# Filler cells alone: decaps laid after routing can break spacing to the wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# Final report: timing on the extracted parasitics at each corner
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/lane/final_post.tcl
