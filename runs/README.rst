@@ -1,17 +1,22 @@
 Runs
 ====
 
-Each row is a run of the flow that decided something, with its record beside this file. Timing is read
-at SS (0.63 V, 100 C) after placement, with ideal clocks, the clock uncertainty and 5% derates (10% on
-the SRAMs), so hold figures are indicative only. Figures that rest on the SRAMs' typical-only Liberty,
-or at the top on the lane's Liberty written from the placed lane, are estimates. No run has reached
-routing yet, so no DRC count exists.
+Each row is a run of the flow that decided something, with its record beside this file. Placed runs
+are timed at SS (0.63 V, 100 C) with ideal clocks, the clock uncertainty and 5% derates (10% on the
+SRAMs), so their hold figures are indicative only. Routed runs give the sign-off command's figures on
+extracted parasitics: setup at SS and the worst hold over SS, TT and FF. Figures that rest on the
+SRAMs' typical-only Liberty, or at the top on the lane's Liberty written from the placed lane, are
+estimates. DRC counts the router's markers and the rule deck's together.
 
 =======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
 Run                      Stage reached   WNS (ps)  TNS (ps)   Hold      Overflow  DRC      Area (um2)  Record
 =======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
 lane synthesis 1         synthesis       (met)     (met)      n/a       n/a       n/a      10,064      `Lane record`_
 lane placement 1         placement       +17.1     0          +20.6     0         not run  11,009      `Lane record`_
+lane clock tree 1        clock tree      -1.0      -1.0       -22.7     n/a       n/a      11,072      `Lane route record`_
+lane route 1             sign-off        +26.1     0          +6.3      0         0        10,556      `Lane route record`_
+lane route 2             sign-off        +29.3     0          +5.5      0         0        10,538      `Lane route record`_
+lane route 3             sign-off        +18.8     0          +4.7      0         0        10,556      `Lane route record`_
 top synthesis 1          synthesis       (-39)     n/a        n/a       n/a       n/a      88,836      `Top record`_
 top placement 1          placement       -364.2    -36,542    +25.8     n/a       not run  n/a         `Top record`_
 top placement 2          placement       -3,203.5  -224,044   +23.0     n/a       not run  n/a         `Top record`_
@@ -29,4 +34,5 @@ placed design (cells and macros), or for synthesis the netlist with its macros; 
 count as macros.
 
 .. _Lane record: lane-place-1.rst
+.. _Lane route record: lane-route-1.rst
 .. _Top record: top-place-1.rst

@@ -1,0 +1,16 @@
+name,figure,value
+lmh_lane,bench_compute_end_ns,7067
+lmh_lane,bench_compute_start_ns,235
+lmh_lane,bench_hs_latency_cycles,2
+lmh_lane,bench_merge_latency_cycles,4
+lmh_lane,cell_area_um2,4869.57
+lmh_lane,core_area_um2,18224.6
+lmh_lane,die_area_um2,18847.6
+lmh_lane,excepted_endpoints,0
+lmh_lane,exceptions,4
+lmh_lane,hold_slack_ns,0.004706
+lmh_lane,period_ns,0.833
+lmh_lane,setup_slack_ns,0.018832
+lmh_lane,synth_cells,28802
+lmh_lane,timed_endpoints,24176
+lmh_lane,wire_length_um,241600
