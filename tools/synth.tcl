@@ -48,6 +48,12 @@ read_rtl -top $top {*}$boxes {*}$files
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# Synthesis margin: the build stops at a met clock by its own layout estimate, so a level whose placed
+# paths fall short is built against extra setup uncertainty (SYNTH_MARGIN_PS, ps).
+if {[info exists ::env(SYNTH_MARGIN_PS)] && $::env(SYNTH_MARGIN_PS) > 0} {
+  set_clock_uncertainty -setup [expr {25 + $::env(SYNTH_MARGIN_PS)}] [all_clocks]
+}
+
 file mkdir $out_dir
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.rpt
