@@ -236,11 +236,15 @@ $(TOP)/synth/files.f: $(TOP_DESIGN) FORCE
 	$(PYTHON) scripts/design_files.py $(TOP_DESIGN) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The top's own arithmetic (ln and adders in the result unit) and the band's long wires fell about
+# 100 ps short after placement when synthesis stopped at its own estimate, so the top is built with margin.
+TOP_SYNTH_MARGIN_PS = 120
+
 $(TOP)/stamps/synth: $(TOP)/synth/files.f FORCE
-	$(PYTHON) scripts/stamp.py $@ $$(cat $(TOP)/synth/files.f) $(TOP_SDC) tools/synth.tcl
+	$(PYTHON) scripts/stamp.py $@ $$(cat $(TOP)/synth/files.f) $(TOP_SDC) tools/synth.tcl -- margin=$(TOP_SYNTH_MARGIN_PS)
 
 $(TOP)/synth/lmh_top.v: $(TOP)/stamps/synth $(LANE_VIEWS)/lmh_lane_SS.lib
-	$(SYNTHESIZE) lmh_top $(TOP)/synth/files.f $(TOP_SDC) $(TOP)/synth $(THREADS) lmh_lane $(LANE_VIEWS)/lmh_lane_SS.lib \
+	SYNTH_MARGIN_PS=$(TOP_SYNTH_MARGIN_PS) $(SYNTHESIZE) lmh_top $(TOP)/synth/files.f $(TOP_SDC) $(TOP)/synth $(THREADS) lmh_lane $(LANE_VIEWS)/lmh_lane_SS.lib \
 	  > $(TOP)/synth/synth.log 2>&1 || { tail -20 $(TOP)/synth/synth.log; exit 1; }
 
 top-synth: $(TOP)/synth/lmh_top.v

@@ -80,7 +80,8 @@ set next_stage {}
 dict for {name inst} $by_name {
   if {![regexp {^(.*)\.stage1\$} $name -> prefix]} continue
   foreach candidate [dict keys $by_name] {
-    if {[string match "$prefix.stage2\$*" $candidate] || [string match "$prefix.q\$*" $candidate]} {
+    # Plain prefix compare: generate-loop names hold brackets, which glob patterns read as sets
+    if {[string first "$prefix.stage2\$" $candidate] == 0 || [string first "$prefix.q\$" $candidate] == 0} {
       dict set next_stage $inst [dict get $by_name $candidate]
     }
   }
