@@ -38,25 +38,30 @@ module lmh_ln (
     s1_rest <= s[15:0];
   end
 
-  // Stage 2: interpolation step, as two partial products. A whole 18 x 16
-  // multiply does not fit one cycle at SS.
+  // Stage 2: interpolation step, as four partial products of the slope and
+  // four bits of the rest each. A whole 18 x 16 multiply, or two 18 x 8
+  // halves, does not fit one cycle at SS.
   logic        p2_valid;
   logic [7:0]  p2_exponent;
   logic [23:0] p2_base;
-  logic [25:0] p2_low;
-  logic [25:0] p2_high;
+  logic [21:0] p2_part0;
+  logic [21:0] p2_part1;
+  logic [21:0] p2_part2;
+  logic [21:0] p2_part3;
 
   always_ff @(posedge clk) begin
     p2_valid <= s1_valid;
     p2_exponent <= s1_exponent;
     p2_base <= s1_base;
-    p2_low <= s1_slope * s1_rest[7:0];
-    p2_high <= s1_slope * s1_rest[15:8];
+    p2_part0 <= s1_slope * s1_rest[3:0];
+    p2_part1 <= s1_slope * s1_rest[7:4];
+    p2_part2 <= s1_slope * s1_rest[11:8];
+    p2_part3 <= s1_slope * s1_rest[15:12];
   end
 
   logic [33:0] step;
 
-  assign step = {p2_high, 8'd0} + {8'd0, p2_low};
+  assign step = {p2_part3, 12'd0} + {4'd0, p2_part2, 8'd0} + {8'd0, p2_part1, 4'd0} + {12'd0, p2_part0};
 
   logic        s2_valid;
   logic [7:0]  s2_exponent;
