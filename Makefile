@@ -12,6 +12,9 @@ PYTHON ?= python3
 # Cells that no stage may use: the platform's own list, and DFFHQx4, which has no scan twin.
 # Repair after synthesis adds no SLVT, which holds the SLVT share to what synthesis chose.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_SL
+# The top has 0.3% SLVT after synthesis against a bar of 32%, and its band paths are long, so its
+# repair may use SLVT.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 .PHONY: all test test-scripts signoff-design lane-synth lane-floorplan lane-place lane-check lane-equiv \
         lane-early lane-image lane-views lane-congestion lane-cts lane-grt lane-route lane-final lane-gds lane-final-check \
@@ -229,7 +232,7 @@ TOP_RESULTS = $(TOP)/orfs/results/asap7/lmh_top/base
 TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP)/orfs -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk PROJECT_DIR=$(PROJECT_DIR) \
            OUTLINE=$(abspath $(TOP)/outline.mk) LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
-           OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+           OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 $(TOP)/synth/files.f: $(TOP_DESIGN) FORCE
 	@mkdir -p $(@D)
@@ -257,7 +260,7 @@ $(TOP)/outline.mk: $(LANE_VIEWS)/lmh_lane.lef flow/top/outline.tcl
 
 $(TOP)/stamps/floorplan: $(TOP)/outline.mk FORCE
 	$(PYTHON) scripts/stamp.py $@ $(TOP)/outline.mk $(TOP_SDC) flow/top/config.mk flow/top/pins.tcl flow/top/macros.tcl \
-	  flow/top/pdn.tcl flow/scan/swap.tcl flow/check_grid.tcl $(LANE_VIEWS)/lmh_lane.lef $(LANE_VIEWS)/lmh_lane_SS.lib -- $(DONT_USE)
+	  flow/top/pdn.tcl flow/scan/swap.tcl flow/check_grid.tcl $(LANE_VIEWS)/lmh_lane.lef $(LANE_VIEWS)/lmh_lane_SS.lib -- $(TOP_DONT_USE)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/synth/lmh_top.v $(TOP)/stamps/floorplan
 	@mkdir -p $(TOP_RESULTS)
