@@ -13,6 +13,8 @@ Run                      Stage reached   WNS (ps)  TNS (ps)   Hold      Overflow
 =======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
 lane synthesis 1         synthesis       (met)     (met)      n/a       n/a       n/a      10,064      `Lane record`_
 lane placement 1         placement       +17.1     0          +20.6     0         not run  11,009      `Lane record`_
+lane synthesis 2 (W=4)   synthesis       (met)     (met)      n/a       n/a       n/a      9,539       `Lane width record`_
+lane placement 2 (W=4)   placement       +27.1     0          +20.4     0         not run  n/a         `Lane width record`_
 lane clock tree 1        clock tree      -1.0      -1.0       -22.7     n/a       n/a      11,072      `Lane route record`_
 lane route 1             sign-off        +26.1     0          +6.3      0         0        10,556      `Lane route record`_
 lane route 2             sign-off        +29.3     0          +5.5      0         0        10,538      `Lane route record`_
@@ -27,6 +29,9 @@ top placement 6          placement       -2,410.2  -980,161   -0.8      n/a     
 top placement 7          placement       -472.9    -66,669    +20.3     n/a       not run  n/a         `Top record`_
 top placement 8          placement       -341.1    -39,616    +25.8     0         not run  163,226     `Top record`_
 top placement 9          placement       -324.6    -15,995    +25.5     0         not run  163,222     `Top record`_
+top placement 10         placement       -102.8    -5,891.6   +20.4     0         not run  n/a         `Top record 2`_
+top placement 11         placement       -87.4     -1,425.3   +20.4     0         not run  n/a         `Top record 2`_
+top placement 12         placement       +12.1     0          +20.4     0         not run  155,094     `Top record 2`_
 =======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
 
 Synthesis figures in parentheses are the synthesis tool's own estimate of the layout. Areas are the
@@ -36,3 +41,5 @@ count as macros.
 .. _Lane record: lane-place-1.rst
 .. _Lane route record: lane-route-1.rst
 .. _Top record: top-place-1.rst
+.. _Top record 2: top-place-2.rst
+.. _Lane width record: lane-width.rst
