@@ -118,7 +118,7 @@ module lmh_lse
   end
 
   // Subtract and exp. The exp unit ignores the sign of its argument, so
-  // x - y serves for both orders of the contract.
+  // x - y serves for both orders of the update (m - x and x - m).
   logic        sub_out_valid;
   logic [31:0] sub_out;
   logic        exp_out_valid;
