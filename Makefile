@@ -307,8 +307,8 @@ test-scripts:
 	$(PYTHON) scripts/test_check_floorplan.py
 
 signoff-design:
-	signoff run $(LANE_SIGNOFF) --only lock,design,bench
-	signoff run $(TOP_SIGNOFF) --only lock,design,bench
+	signoff run $(LANE_SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lmh_lane.ci
+	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lmh_top.ci
 
 clean-lane:
 	rm -rf $(LANE)
