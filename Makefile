@@ -306,9 +306,12 @@ test: test-scripts signoff-design lane-place lane-check lane-equiv lane-early te
 test-scripts:
 	$(PYTHON) scripts/test_check_floorplan.py
 
+# Mutant runs are many short simulations: they take more cores than the layout stages
+SIGNOFF_JOBS ?= 12
+
 signoff-design:
-	signoff run $(LANE_SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lmh_lane.ci
-	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lmh_top.ci
+	signoff run $(LANE_SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lmh_lane.ci
+	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lmh_top.ci
 
 clean-lane:
 	rm -rf $(LANE)
