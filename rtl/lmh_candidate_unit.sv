@@ -216,7 +216,7 @@ module lmh_candidate_unit (
     );
   end
 
-  row_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(row_valid && busy));
-  merge_after_final: assert property (@(posedge clk) disable iff (!rst_n) !(list_read && busy));
+  row_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(row_valid && busy));
+  merge_after_final: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(list_read && busy));
 
 endmodule

@@ -328,12 +328,12 @@ module lmh_dot_array
              && !feed_busy && !close_busy && !closed_valid && !accumulator_busy;
 
   // The scale of a block comes with its last slice
-  scale_with_block_end: assert property (@(posedge clk) disable iff (clear)
+  scale_with_block_end: assert property (@(posedge clk) disable iff (clear !== 1'b0)
     !wt_valid || wt_scale_valid == (slice[1:0] == 2'd3));
 
   // At four weights a cycle, slices come at most every other cycle
   if (WEIGHTS == 4) begin : g_spacing
-    slices_apart: assert property (@(posedge clk) disable iff (clear) !(a_valid && wt_valid));
+    slices_apart: assert property (@(posedge clk) disable iff (clear !== 1'b0) !(a_valid && wt_valid));
   end
 
 endmodule

@@ -85,6 +85,6 @@ module lmh_hs_chain (
   assign sram_addr = word_valid ? word_addr : read_addr;
   assign sram_wdata = word_data;
 
-  load_compute_apart: assert property (@(posedge clk) disable iff (!rst_n) !(word_valid && read_enable));
+  load_compute_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(word_valid && read_enable));
 
 endmodule
