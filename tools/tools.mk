@@ -5,3 +5,4 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT = $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit
 PROVE = python3 tools/prove.py
+SIMULATE = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps --seed 1
