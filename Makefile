@@ -19,7 +19,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 .PHONY: all test test-scripts signoff-design lane-synth lane-floorplan lane-place lane-check lane-equiv \
         lane-early lane-image lane-views lane-congestion lane-cts lane-grt lane-route lane-final lane-gds lane-final-check \
         lane-columns lane-ir-estimate test-clock-check lane-signoff top-synth top-floorplan top-place top-early top-image \
-        top-congestion top-bumps clean-lane clean-top FORCE
+        top-congestion top-bumps top-cts top-grt top-route clean-lane clean-top FORCE
 all: lane-place top-place
 
 # Lane partition
@@ -282,6 +282,35 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP)/stamps/place
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
+# Top clock tree, with setup and hold repaired at both corners
+$(TOP)/stamps/cts: FORCE
+	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/slack.tcl $(TOP_SDC)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP)/stamps/cts
+	$(TOP_ORFS) do-cts
+	ODB=$@ DEF=$(@:.odb=.def) $(LAYOUT) flow/write_def.tcl
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+# Global route, with setup and hold repaired on its parasitics; it stops on overflow or far-off timing
+$(TOP)/stamps/grt: FORCE
+	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/grt_post.tcl flow/top/slack.tcl
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP)/stamps/grt
+	$(TOP_ORFS) do-5_1_grt
+	ODB=$@ DEF=$(@:.odb=.def) $(LAYOUT) flow/write_def.tcl
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+# Detailed route and filler cells
+$(TOP)/stamps/route: FORCE
+	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP)/stamps/route
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
 top-congestion: $(TOP_RESULTS)/3_place.odb
 	ODB=$< PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 REPORT=$(TOP)/congestion.rpt \
 	  $(LAYOUT) flow/congestion.tcl > $(TOP)/congestion.log 2>&1 || { tail -5 $(TOP)/congestion.log; exit 1; }
@@ -320,3 +349,21 @@ clean-top:
 	rm -rf $(TOP)
 
 FORCE:
+
+# Simulation checks: the top's RTL through reset in four states, and scan shift through the layout
+# netlists as they stand. Each target also runs broken copies, which must fail.
+SIM_CHECKS = $(BUILD)/simchecks
+SIM_PLATFORM = --simulator "$(SIMULATE)" --platform $(PLATFORM_DIR)
+.PHONY: reset-sim scan-sim
+
+reset-sim:
+	$(PYTHON) scripts/reset_sim.py $(SIM_PLATFORM) --out $(SIM_CHECKS)/reset
+	$(PYTHON) scripts/reset_sim.py $(SIM_PLATFORM) --out $(SIM_CHECKS)/reset --broken
+
+SCAN_NETLISTS = --lane $(LANE_FINAL)/lmh_lane.v --top $(TOP_RESULTS)/3_place.v
+
+scan-sim:
+	$(PYTHON) scripts/scan_sim.py $(SIM_PLATFORM) $(SCAN_NETLISTS) --out $(SIM_CHECKS)/scan
+	for broken in chain request clamp; do \
+	  $(PYTHON) scripts/scan_sim.py $(SIM_PLATFORM) $(SCAN_NETLISTS) --out $(SIM_CHECKS)/scan --broken $$broken || exit 1; \
+	done
