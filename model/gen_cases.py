@@ -7,6 +7,7 @@ exits 1 on any difference.
 """
 
 import argparse
+import math
 import os
 import sys
 
@@ -279,6 +280,167 @@ def case_abort():
     return files
 
 
+def e4m3_terms(total):
+    """Positive E4M3 bytes whose values in units of 2^-9 add up to total, largest first."""
+    values = sorted(((fp.e4m3_units(byte), byte) for byte in range(1, 0x7F)), reverse=True)
+    terms = []
+    while total:
+        units, byte = next(pair for pair in values if pair[0] <= total)
+        terms.append(byte)
+        total -= units
+    return terms
+
+
+def insertion_ranks(lane, head):
+    """Ranks at which rows entered a full list of head, in row order."""
+    ranks = []
+    current = []
+    for row, logits in enumerate(lane.logits):
+        logit, finite = logits[head]
+        if not finite:
+            continue
+        entry = engine.Entry(lane.index * engine.LANE_ROWS + row, logit)
+        full = len(current) == engine.LIST_SIZE
+        if full and not engine.ranks_before(entry, current[-1]):
+            continue
+        current = engine.best_entries(current + [entry])
+        if full:
+            ranks.append(current.index(entry))
+    return ranks
+
+
+def ranked_lane(source, size, rows):
+    """Weights of a lane whose lists, once full, take one row at each rank in a random order.
+
+    Head h sees only block h, where its hidden elements are 2^-9, so block h of a row holds the head's
+    logit as a sum of weights. Rows beyond the eight insertions fall below the eighth best or tie with it.
+    """
+    weights = [[0] * size for _ in range(rows)]
+    for head in range(engine.HEADS):
+        values = [source.between(20000, 200000) for _ in range(engine.LIST_SIZE)]
+        plan = list(range(engine.LIST_SIZE)) + [None] * (rows - 2 * engine.LIST_SIZE)
+        for position in range(len(plan) - 1, 0, -1):
+            other = source.below(position + 1)
+            plan[position], plan[other] = plan[other], plan[position]
+        for rank in plan:
+            best = sorted(values, reverse=True)[:engine.LIST_SIZE]
+            if rank is None:
+                values.append(best[-1] - source.below(2000))
+            elif rank == 0:
+                values.append(best[0] + 1000 + source.below(20000))
+            else:
+                gap = best[rank - 1] - best[rank]
+                assert gap >= 4
+                values.append(best[rank] + gap // 4 + source.below(gap // 2))
+        for row, value in enumerate(values):
+            for position, byte in enumerate(e4m3_terms(value)):
+                weights[row][engine.BLOCK * head + position] = byte
+    return weights
+
+
+def case_ranks():
+    """Step L: lane L's larger scale puts its whole lists, filled at every rank, into the results."""
+    source = Source(0x0A4C5000)
+    size, rows = 256, 20
+    hidden = [[0x01 if element // engine.BLOCK == head else 0 for element in range(size)]
+              for head in range(engine.HEADS)]
+    files = {}
+    for strong in range(engine.LANES):
+        lane_weights = [ranked_lane(source, size, rows) for _ in range(engine.LANES)]
+        lane_scales = [[[150 if lane == strong else 135] * (size // engine.BLOCK) for _ in range(rows)]
+                       for lane in range(engine.LANES)]
+        step = Step(size, rows, 8, hidden, lane_weights, lane_scales)
+        for head in range(engine.HEADS):
+            assert sorted(insertion_ranks(step.result.lanes[strong], head)) == list(range(engine.LIST_SIZE))
+            words = step.result.frames[-1][10 * head + 1:10 * head + 9]
+            assert all((word >> 32 & 0x1FFF) // engine.LANE_ROWS == strong for word in words)
+        files.update(step_files(strong, step))
+    return files
+
+
+def case_ln_entries():
+    """Steps of one row a lane whose sums step through every entry of the ln table, four heads at a time.
+
+    As in case_ranks, head h sees only block h. Lane 0 holds each head's maximum, lane 1 a logit d below
+    it with exp(-d) in the middle of the wanted entry, and the other lanes' zero logits add nothing.
+    """
+    size = 256
+    hidden = [[0x01 if element // engine.BLOCK == head else 0 for element in range(size)]
+              for head in range(engine.HEADS)]
+    scales = [[[135] * (size // engine.BLOCK)] for _ in range(engine.LANES)]
+    top = 200000
+
+    def row(values):
+        weights = [0] * size
+        for head, value in enumerate(values):
+            for position, byte in enumerate(e4m3_terms(value)):
+                weights[engine.BLOCK * head + position] = byte
+        return weights
+
+    files = {}
+    for number in range(len(fp.LN_TABLE) // engine.HEADS):
+        entries = [engine.HEADS * number + head for head in range(engine.HEADS)]
+        below = [top - round(-math.log((entry + 0.5) / 128) * 1024) for entry in entries]
+        lane_weights = [[row([top] * engine.HEADS)], [row(below)]] + [[[0] * size]] * (engine.LANES - 2)
+        step = Step(size, 1, number % 16, hidden, lane_weights, scales)
+        frame = step.result.frames[-1]
+        assert [(frame[10 * head + 9] & 0x7FFFFF) >> 16 for head in range(engine.HEADS)] == entries
+        files.update(step_files(number, step))
+    return files
+
+
+def case_deep():
+    """200 rows a lane, so rows at and above 128 (bit 7) reach the results and the row count has bit 6 set."""
+    source = Source(0x00DEE900)
+    hidden = random_hidden(source, 256)
+    step = Step(256, 200, 13, hidden, seed=0x2468ACE1)
+    for head in range(engine.HEADS):
+        words = step.result.frames[-1][10 * head + 1:10 * head + 9]
+        assert any(word >> 32 & 0x80 for word in words)
+    return step_files(0, step)
+
+
+def aligned_lanes(source, hidden, size, rows, strong):
+    """Random lanes in which lane strong[h] has weights signed like head h's hidden state and a larger scale."""
+    lane_weights, lane_scales = random_lanes(source, size, rows)
+    for head, lane in enumerate(strong):
+        for row in range(rows):
+            for element in range(size):
+                magnitude = lane_weights[lane][row][element] & 0x7F
+                lane_weights[lane][row][element] = (hidden[head][element] & 0x80) | magnitude
+            lane_scales[lane][row] = [134] * (size // engine.BLOCK)
+    return lane_weights, lane_scales
+
+
+def case_dominant():
+    """One lane holds all eight results of a head: lanes 0 to 3 in the first step, lanes 4 to 7 in the second."""
+    source = Source(0xD0E1A900)
+    files = {}
+    for number, strong in enumerate(((0, 1, 2, 3), (4, 5, 6, 7))):
+        hidden = random_hidden(source, 256)
+        step = Step(256, 8, 3, hidden, *aligned_lanes(source, hidden, 256, 8, strong))
+        for head, lane in enumerate(strong):
+            words = step.result.frames[-1][10 * head + 1:10 * head + 9]
+            assert all((word >> 32 & 0x1FFF) // engine.LANE_ROWS == lane for word in words)
+        files.update(step_files(number, step))
+    return files
+
+
+def case_lone_nonfinite():
+    """Step L has one non-finite row, in lane L alone."""
+    source = Source(0x10E0BAD0)
+    files = {}
+    for lane in range(engine.LANES):
+        hidden = random_hidden(source, 256)
+        weights, scales = random_lanes(source, 256, 2)
+        weights[lane][1][source.below(256)] = 0x7F
+        step = Step(256, 2, lane, hidden, weights, scales)
+        flags = [result.nonfinite for result in step.result.lanes]
+        assert flags == [index == lane for index in range(engine.LANES)]
+        files.update(step_files(lane, step))
+    return files
+
+
 # Lane cases
 
 def lane_chain_before(index, hidden, lanes_data, rows):
@@ -361,6 +523,282 @@ def case_lane_ties():
     return lane_files(index, size, rows, hidden, weights, scales, incoming, outgoing)
 
 
+def any_e4m3(source):
+    """Any non-NaN E4M3 byte, up to 448 in magnitude."""
+    while True:
+        byte = source.below(256)
+        if byte & 0x7F != 0x7F:
+            return byte
+
+
+def truncated_blocks(sums):
+    """Block sums wider than 24 bits whose rounding drops a clear guard bit over set lower bits."""
+    count = 0
+    for row in sums:
+        for head_sums in row:
+            for value in head_sums:
+                magnitude = abs(value or 0)
+                shift = magnitude.bit_length() - 24
+                if shift < 2:
+                    continue
+                guard = magnitude >> (shift - 1) & 1
+                rest = magnitude & ((1 << (shift - 1)) - 1)
+                if not guard and (rest or magnitude >> shift & 1):
+                    count += 1
+    return count
+
+
+def case_lane_wide():
+    source = Source(0x1A4E0E4D)
+    size, rows, index = 256, 12, 1
+    hidden = [[any_e4m3(source) for _ in range(size)] for _ in range(engine.HEADS)]
+    lanes_data = []
+    for _ in range(index + 1):
+        weights = [[any_e4m3(source) for _ in range(size)] for _ in range(rows)]
+        scales = [[source.between(96, 150) for _ in range(size // engine.BLOCK)] for _ in range(rows)]
+        lanes_data.append((weights, scales))
+    incoming = lane_chain_before(index, hidden, lanes_data, rows)
+    weights, scales = lanes_data[index]
+    lane = engine.run_lane(index, hidden, weights, scales)
+    assert not lane.nonfinite
+    assert truncated_blocks(engine.block_sums(weights, hidden)) >= 100
+    outgoing = engine.merge_frame(incoming, lane)
+    return lane_files(index, size, rows, hidden, weights, scales, incoming, outgoing)
+
+
+def tiny_lane(source, size, rows):
+    """Scales of 2^-126 to 2^-103, and two all-zero blocks a row after the first."""
+    weights, scales = random_lane(source, size, rows, 1, 24)
+    blocks = size // engine.BLOCK
+    for row in range(rows):
+        for _ in range(2):
+            block = 1 + source.below(blocks - 1)
+            for element in range(engine.BLOCK * block, engine.BLOCK * (block + 1)):
+                weights[row][element] = 0
+    return weights, scales
+
+
+def case_lane_tiny():
+    source = Source(0x1A4E7172)
+    size, rows, index = 256, 16, 4
+    hidden = random_hidden(source, size)
+    lanes_data = [tiny_lane(source, size, rows) for _ in range(index + 1)]
+    incoming = lane_chain_before(index, hidden, lanes_data, rows)
+    weights, scales = lanes_data[index]
+    lane = engine.run_lane(index, hidden, weights, scales)
+    assert not lane.nonfinite
+
+    # accumulators below 2^-100 that meet a zero block result
+    meetings = 0
+    for row_sums, row_scales in zip(engine.block_sums(weights, hidden), scales):
+        for head_sums in row_sums:
+            acc = fp.POS_ZERO
+            for block_sum, scale in zip(head_sums, row_scales):
+                bits = fp.block_result(block_sum, scale)[0]
+                if bits == fp.POS_ZERO and acc != fp.POS_ZERO and (acc >> 23 & 0xFF) < 27:
+                    meetings += 1
+                acc = fp.add(acc, bits)
+    assert meetings >= 20
+    outgoing = engine.merge_frame(incoming, lane)
+    return lane_files(index, size, rows, hidden, weights, scales, incoming, outgoing)
+
+
+def case_lane_nonfinite():
+    source = Source(0x1A4E0BAD)
+    size, rows, index = 256, 10, 3
+    clean_hidden = random_hidden(source, size)
+    hidden = [list(values) for values in clean_hidden]
+
+    # head 2 is empty in this lane only, head 3 in this lane and in the incoming frame
+    hidden[2][77] = 0x7F
+    hidden[3][200] = 0xFF
+    lanes_data = [random_lane(source, size, rows) for _ in range(index + 1)]
+    incoming = lane_chain_before(index, clean_hidden, lanes_data, rows)
+    incoming[30:40] = engine.empty_frame()[30:40]
+
+    # NaN weight, NaN scale, block overflow, accumulation overflow
+    weights, scales = lanes_data[index]
+    weights[4][37] = 0x7F
+    scales[6][3] = 0xFF
+    for element in range(160, 192):
+        weights[8][element] = (hidden[0][element] & 0x80) | 0x7E
+    scales[8][5] = 0xFE
+    for block in (0, 1):
+        total = 0
+        for element in range(32 * block, 32 * block + 32):
+            weights[9][element] = (hidden[1][element] & 0x80) | 0x7E
+            total += fp.e4m3_product(weights[9][element], hidden[1][element])
+        scales[9][block] = 273 - total.bit_length()
+
+    lane = engine.run_lane(index, hidden, weights, scales)
+    assert not lane.lists[2] and not lane.lists[3]
+    assert not any(finite for _, finite in lane.logits[4])
+    assert not lane.logits[6][0][1] and not lane.logits[8][0][1] and not lane.logits[9][1][1]
+    assert sum(word >> 45 for word in incoming[21:29]) == 8
+    outgoing = engine.merge_frame(incoming, lane)
+    return lane_files(index, size, rows, hidden, weights, scales, incoming, outgoing)
+
+
+def case_lane_long():
+    source = Source(0x1A4E4096)
+    size, rows, index = 4096, 2, 7
+    hidden = random_hidden(source, size)
+    lanes_data = [random_lane(source, size, rows) for _ in range(index + 1)]
+    incoming = lane_chain_before(index, hidden, lanes_data, rows)
+
+    # The second row repeats the first, so each head meets its own maximum again
+    weights, scales = lanes_data[index]
+    weights[1] = list(weights[0])
+    scales[1] = list(scales[0])
+    lane = engine.run_lane(index, hidden, weights, scales)
+    assert all(len(current) == 2 and current[0].logit == current[1].logit for current in lane.lists)
+    outgoing = engine.merge_frame(incoming, lane)
+    return lane_files(index, size, rows, hidden, weights, scales, incoming, outgoing)
+
+
+def exp_table_index(d):
+    """Table index that the exp unit uses for d, or None where it takes no table entry."""
+    kind, _, n, k = fp.decode(d)
+    if kind != fp.NORMAL or (d >> 23 & 0xFF) >= 134:
+        return None
+    shift = k + 20
+    a = -n << shift if shift >= 0 else -n >> -shift
+    u = (a * fp.LOG2E_Q24) >> 24
+    whole = -((-u) >> 20)
+    return ((whole << 20) - u) >> 13
+
+
+def exp_arguments(lane):
+    """Arguments of the lane's exp unit in its online log-sum-exp, in row order."""
+    arguments = []
+    for head in range(engine.HEADS):
+        partial = engine.LogSumExp()
+        for logits in lane.logits:
+            logit, finite = logits[head]
+            if not finite:
+                continue
+            if not partial.empty:
+                arguments.append(fp.sub(partial.m, logit) if fp.greater(logit, partial.m)
+                                 else fp.sub(logit, partial.m))
+            partial.update(logit)
+    return arguments
+
+
+def nudged_row(hidden, weights, scales, base, head, low, high, elements, clear_bit=None):
+    """A copy of row base with one of head's elements changed so that its logit lies between two order values."""
+    sums = engine.block_sums([weights[base]], hidden)[0][head]
+    for element in elements:
+        for byte in range(256):
+            if byte & 0x7F == 0x7F:
+                continue
+            difference = fp.e4m3_units(byte) - fp.e4m3_units(weights[base][element])
+            change = difference * fp.e4m3_units(hidden[head][element])
+            trial = list(sums)
+            trial[element // engine.BLOCK] += change
+            logit, finite = engine.row_logit(trial, scales[base])
+            if not finite or not low < fp.order_value(logit) < high:
+                continue
+            if clear_bit is not None and logit >> clear_bit & 1:
+                continue
+            row = list(weights[base])
+            row[element] = byte
+            return row, list(scales[base]), logit
+    raise AssertionError("no nudge of row %d reaches the window for head %d" % (base, head))
+
+
+def case_lane_spread():
+    source = Source(0x1A4E5D2E)
+    size, rows, index = 256, 300, 6
+    base = index * engine.LANE_ROWS
+    hidden = random_hidden(source, size)
+
+    # Each head owns a few elements that no other head sees, so a row can be nudged for one head alone
+    elements = {head: [] for head in range(engine.HEADS)}
+    taken = set()
+    for head in range(engine.HEADS):
+        for value in (0x01, 0x08, 0x38):
+            while True:
+                element = source.below(size)
+                if element not in taken:
+                    break
+            taken.add(element)
+            elements[head].append(element)
+            for other in range(engine.HEADS):
+                hidden[other][element] = value if other == head else 0
+
+    # Random rows with logits spread over about 80
+    weights, scales = random_lane(source, size, rows - 8, 127, 129)
+
+    def lists():
+        return engine.run_lane(index, hidden, weights, scales).lists
+
+    def add(head, window_base, low, high, clear_bit=None):
+        row, row_scales, logit = nudged_row(hidden, weights, scales, window_base - base, head, low, high,
+                                            elements[head], clear_bit)
+        weights.append(row)
+        scales.append(row_scales)
+        return logit
+
+    # Head 0: a candidate just above the eighth best with bit 9 clear, then one within 512 units in the
+    # last place above it
+    order = [[fp.order_value(entry.logit) for entry in current] for current in lists()]
+    entry = lists()[0][7]
+    first = add(0, entry.row, order[0][7], order[0][6], clear_bit=9)
+    add(0, entry.row, fp.order_value(first), min(fp.order_value(first) + 513, order[0][6]))
+
+    # Heads 1 and 2: an insertion at rank 3, then a candidate just above (head 1) or just below (head 2)
+    # the new eighth best, which was the seventh
+    for head, above in ((1, True), (2, False)):
+        current = lists()[head]
+        add(head, current[3].row, fp.order_value(current[3].logit), fp.order_value(current[2].logit))
+        eighth = fp.order_value(lists()[head][7].logit)
+        if above:
+            add(head, lists()[head][7].row, eighth, eighth + 513)
+        else:
+            add(head, lists()[head][7].row, eighth - 513, eighth)
+
+    # Heads 0 and 3: a copy of the eighth best's row, which ties and loses on its higher row
+    for head in (0, 3):
+        copied = lists()[head][7].row - base
+        weights.append(list(weights[copied]))
+        scales.append(list(scales[copied]))
+
+    lane = engine.run_lane(index, hidden, weights, scales)
+    assert not lane.nonfinite
+    final_rows = [{entry.row - base for entry in current} for current in lane.lists]
+    assert rows - 8 not in final_rows[0] and rows - 7 in final_rows[0]
+    assert {rows - 6, rows - 5} <= final_rows[1]
+    assert rows - 4 in final_rows[2] and rows - 3 not in final_rows[2]
+    assert not any({rows - 2, rows - 1} & found for found in final_rows)
+    assert all(fp.order_value(entry.logit) > 0 for entry in lane.lists[0])
+
+    # Every entry of the exp table, and exp results near 2^-63 (biased exponent 64)
+    arguments = exp_arguments(lane)
+    assert {exp_table_index(d) for d in arguments} >= set(range(128))
+    assert sum(fp.exp_unit(d) >> 23 == 64 for d in arguments) >= 2
+
+    # Incoming heads 43.3 above, 43.3 below, 3.1 above and equal to the lane's own maxima. Head 0's sum
+    # is far below 1.0, so the lane's own sum scaled by exp(-43.3) shows in the result.
+    incoming = []
+    for head, offset in enumerate((43.3, -43.3, 3.1, 0.0)):
+        m = fp.add(lane.lse[head].m, fp.from_float(offset))
+        rows_taken = set()
+        while len(rows_taken) < engine.LIST_SIZE:
+            rows_taken.add(source.below(index * engine.LANE_ROWS))
+        entries = []
+        logit = m
+        for row in sorted(rows_taken):
+            entries.append(engine.Entry(row, logit))
+            logit = fp.sub(logit, fp.from_float(0.25 + source.below(1000) / 500))
+        words = [engine.entry_word(entry) for entry in engine.best_entries(entries)]
+        s = fp.from_float(1.0 + source.below(20000) / 100)
+        if head == 0:
+            s = fp.from_float(1.37 * 2.0 ** -70)
+        incoming += [m] + words + [s]
+    outgoing = engine.merge_frame(incoming, lane)
+    return lane_files(index, size, rows, hidden, weights, scales, incoming, outgoing)
+
+
 CASE_BUILDERS = [
     ("basic", case_basic),
     ("wl", case_wl),
@@ -372,9 +810,19 @@ CASE_BUILDERS = [
     ("nonfinite", case_nonfinite),
     ("sparse", case_sparse),
     ("abort", case_abort),
+    ("ranks", case_ranks),
+    ("ln_entries", case_ln_entries),
+    ("deep", case_deep),
+    ("dominant", case_dominant),
+    ("lone_nonfinite", case_lone_nonfinite),
     ("lane_basic", case_lane_basic),
     ("lane_empty", case_lane_empty),
     ("lane_ties", case_lane_ties),
+    ("lane_wide", case_lane_wide),
+    ("lane_tiny", case_lane_tiny),
+    ("lane_nonfinite", case_lane_nonfinite),
+    ("lane_spread", case_lane_spread),
+    ("lane_long", case_lane_long),
 ]
 
 

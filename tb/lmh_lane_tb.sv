@@ -127,7 +127,7 @@ module lmh_lane_tb;
     end
     if (reset_seen && rst_n) begin
       if ($isunknown({hs_out_valid, hs_out_head, hs_out_addr, hs_out_data, mg_out_valid, mg_out_first,
-                      mg_out_data, sts_final, sts_nonfinite, scan_out})) begin
+                      mg_out_data, sts_final, sts_nonfinite})) begin
         fail("a lane output is unknown");
       end
     end
@@ -314,15 +314,18 @@ module lmh_lane_tb;
 
   // Stimulus
 
+  // Inputs change on the falling edge. A netlist whose clock passes through buffers would otherwise
+  // take a value driven on the rising edge in that same edge. The scan outputs are left unchecked,
+  // because once the chains are stitched they show the last flop of each chain outside scan mode too.
   task automatic reset_lane();
     rst_n <= 1'b0;
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     if ({hs_out_valid, mg_out_valid, mg_out_first, sts_final, sts_nonfinite} !== '0
-        || hs_out_data !== '0 || mg_out_data !== '0 || scan_out !== '0) begin
+        || hs_out_data !== '0 || mg_out_data !== '0) begin
       fail("lane outputs are not 0 in reset");
     end
     rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
   endtask
 
   task automatic start_step(input int hidden, input int rows, input int lane);
@@ -330,8 +333,17 @@ module lmh_lane_tb;
     ctl_rows <= ROW_BITS'(rows);
     ctl_lane <= 3'(lane);
     ctl_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     ctl_start <= 1'b0;
+  endtask
+
+  // With gaps set, chain words and slices are followed by up to two idle cycles
+  bit gaps = 1'b0;
+
+  task automatic idle_cycles();
+    if (gaps) begin
+      repeat ($urandom_range(2)) @(negedge clk);
+    end
   endtask
 
   task automatic send_chain_word(input logic [139:0] word);
@@ -339,13 +351,15 @@ module lmh_lane_tb;
     hs_in_head <= word[137:136];
     hs_in_addr <= word[135:128];
     hs_in_data <= word[127:0];
-    @(posedge clk);
+    @(negedge clk);
+    hs_in_valid <= 1'b0;
+    idle_cycles();
   endtask
 
   // Waits for the last chain word on the east pins. The first slice may follow in the next cycle.
   task automatic finish_chain(input int words);
     hs_in_valid <= 1'b0;
-    for (int i = 0; i < 20 && chain_out_count < words; i++) @(posedge clk);
+    for (int i = 0; i < 20 && chain_out_count < words; i++) @(negedge clk);
     if (chain_out_count < words) begin
       fail($sformatf("only %0d of %0d chain words left the lane", chain_out_count, words));
     end
@@ -356,11 +370,16 @@ module lmh_lane_tb;
     wt_data <= slice;
     wt_scale <= scale;
     wt_scale_valid <= closes_block;
-    @(posedge clk);
+    @(negedge clk);
     if (LANE_WEIGHTS == 4) begin
       wt_valid <= 1'b0;
       wt_scale_valid <= 1'b0;
-      @(posedge clk);
+      @(negedge clk);
+    end
+    if (gaps) begin
+      wt_valid <= 1'b0;
+      wt_scale_valid <= 1'b0;
+      idle_cycles();
     end
   endtask
 
@@ -379,17 +398,22 @@ module lmh_lane_tb;
     end
   end
 
+  // With merge_at_once set, the frame follows sts_final in the next cycle
+  bit merge_at_once = 1'b0;
+
   task automatic wait_final(input int limit);
     int waited;
     waited = 0;
     while (sts_final !== 1'b1 && waited < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (sts_final !== 1'b1) begin
       fail($sformatf("sts_final did not rise within %0d cycles of the last slice", limit));
     end
-    repeat (2) @(posedge clk);
+    if (!merge_at_once) begin
+      repeat (2) @(negedge clk);
+    end
   endtask
 
   task automatic merge_frame(input bit from_file);
@@ -403,12 +427,12 @@ module lmh_lane_tb;
       end else begin
         mg_in_data <= (i % 10 == 0) ? MERGE_BITS'(FP32_NEG_INF) : '0;
       end
-      @(posedge clk);
+      @(negedge clk);
     end
     mg_in_valid <= 1'b0;
     mg_in_first <= 1'b0;
     mg_in_data <= '0;
-    for (int i = 0; i < 20 && merge_frames == frames_before; i++) @(posedge clk);
+    for (int i = 0; i < 20 && merge_frames == frames_before; i++) @(negedge clk);
     if (merge_frames == frames_before) begin
       fail("no complete output frame");
     end
@@ -416,14 +440,14 @@ module lmh_lane_tb;
 
   // Case from the model
 
-  task automatic run_case(input string name);
+  task automatic run_case(input string name, input bit nonfinite = 1'b0);
     bit ok;
     int mismatches;
     load_case(name, ok);
     if (!ok) begin
       return;
     end
-    @(posedge clk);
+    @(negedge clk);
     start_step(case_hidden, case_rows, case_lane);
 
     chain_out_count = 0;
@@ -432,6 +456,9 @@ module lmh_lane_tb;
     end
     finish_chain(case_chain_words);
     final_must_be_low <= 1'b1;
+    if (sts_nonfinite !== 1'b0) begin
+      fail({name, ": sts_nonfinite not cleared by ctl_start"});
+    end
 
     for (int i = 0; i < case_slices; i++) begin
       send_slice(slice_mem[i][63:0], (i % 4) == 3, slice_mem[i][71:64]);
@@ -439,6 +466,9 @@ module lmh_lane_tb;
     final_must_be_low <= 1'b0;
     end_slices();
     wait_final(4000);
+    if (sts_nonfinite !== nonfinite) begin
+      fail($sformatf("%s: sts_nonfinite %b, expected %b", name, sts_nonfinite, nonfinite));
+    end
 
     merge_frame(1'b1);
     mismatches = 0;
@@ -492,7 +522,7 @@ module lmh_lane_tb;
     hidden = WORKLOAD_HIDDEN;
     rows = WORKLOAD_ROWS;
     slices = rows * hidden / 8;
-    @(posedge clk);
+    @(negedge clk);
     start_step(hidden, rows, WORKLOAD_LANE);
 
     // Hidden states are xorshift32 bytes ANDed with 0xBF, like the weights
@@ -592,6 +622,15 @@ module lmh_lane_tb;
       run_case("lane_basic");
       run_case("lane_empty");
       run_case("lane_ties");
+      merge_at_once = 1'b1;
+      run_case("lane_nonfinite", 1'b1);
+      gaps = 1'b1;
+      run_case("lane_wide");
+      gaps = 1'b0;
+      run_case("lane_tiny");
+      run_case("lane_spread");
+      run_case("lane_long");
+      merge_at_once = 1'b0;
       run_case("lane_basic");
     end else if (test_name == "workload") begin
       run_workload();
@@ -601,7 +640,7 @@ module lmh_lane_tb;
       fail({"unknown test ", test_name});
     end
 
-    repeat (10) @(posedge clk);
+    repeat (10) @(negedge clk);
     if (chain_sent.size() != 0) begin
       fail($sformatf("%0d chain words never left the lane", chain_sent.size()));
     end

@@ -244,9 +244,12 @@ module lmh_top_tb;
   int hs_budget = -1;
   bit hs_gaps = 1'b0;
   bit hs_offer = 1'b0;
+  logic [255:0] hs_data_next = '0;
+  logic hs_last_next = 1'b0;
+  logic hs_offer_pin = 1'b0;
   int hs_last_cycle = 0;
 
-  assign hs_tvalid = hs_offer & core_rst_n;
+  assign hs_tvalid = hs_offer_pin & core_rst_n;
 
   function automatic int shape_beats(input int slot, input int shape);
     case (shape)
@@ -277,13 +280,21 @@ module lmh_top_tb;
       if (!(hs_tvalid && hs_tready !== 1'b1)) begin
         if (hs_queue.size() > 0 && hs_budget != 0 && !(hs_gaps && $urandom_range(3) == 0)) begin
           hs_offer <= 1'b1;
-          hs_tdata <= hs_mem[hs_queue[0].slot * HS_STRIDE + hs_position % case_hs_beats[hs_queue[0].slot]];
-          hs_tlast <= (hs_position == hs_queue[0].last_at);
+          hs_data_next <= hs_mem[hs_queue[0].slot * HS_STRIDE + hs_position % case_hs_beats[hs_queue[0].slot]];
+          hs_last_next <= (hs_position == hs_queue[0].last_at);
         end else begin
           hs_offer <= 1'b0;
         end
       end
     end
+  end
+
+  // Each source decides on the rising edge and drives its pins on the falling edge. A netlist whose
+  // clock passes through buffers would otherwise take a value driven on the rising edge in that edge.
+  always @(negedge core_clk) begin
+    hs_offer_pin <= hs_offer;
+    hs_tdata <= hs_data_next;
+    hs_tlast <= hs_last_next;
   end
 
   // Weight source, reset with the core domain. Generated weights follow the test vectors' xorshift32 rule.
@@ -292,15 +303,23 @@ module lmh_top_tb;
     int slot;
     int beats;
     bit computes;
+    bit discarded;
+    int id;
   } w_stream_t;
 
   w_stream_t w_queue[$];
+  int w_streams = 0;
+  int w_discard_id = -1;
+  bit w_valid_before = 1'b0;
   int w_position = 0;
   int w_accepted = 0;
   int w_committed = 0;
   int w_budget = -1;
   bit w_gaps = 1'b0;
   bit w_offer = 1'b0;
+  logic [511:0] w_data_next = '0;
+  logic [15:0] w_scale_next = '0;
+  logic w_offer_pin = 1'b0;
   bit w_loaded = 1'b0;
   logic [31:0] w_state = '0;
   int w_first_cycle = -1;
@@ -308,7 +327,7 @@ module lmh_top_tb;
   real w_first_ns = 0.0;
   real w_last_ns = 0.0;
 
-  assign w_valid = w_offer & core_rst_n;
+  assign w_valid = w_offer_pin & core_rst_n;
 
   function automatic logic [31:0] xorshift32(input logic [31:0] state);
     logic [31:0] next;
@@ -324,6 +343,14 @@ module lmh_top_tb;
       if (w_valid && w_ready === 1'b1) begin
         if (LANE_WEIGHTS == 4 && w_queue[0].computes && w_position > 0 && core_cycle - w_last_cycle < 2) begin
           fail("weight beats taken in consecutive cycles with LANE_WEIGHTS 4");
+        end
+
+        // An error discard takes a beat every cycle, so the last two beats of a discarded stream that was
+        // offered without a break are taken in consecutive cycles
+        if (w_position == w_queue[0].beats - 1 && w_position > 0 && w_valid_before && !w_queue[0].computes
+            && (w_queue[0].discarded || w_queue[0].id == w_discard_id) && core_cycle - w_last_cycle != 1) begin
+          fail($sformatf("discarded weight beats taken %0d cycles apart, every cycle expected",
+                         core_cycle - w_last_cycle));
         end
         w_accepted++;
         if (w_first_cycle < 0) begin
@@ -355,17 +382,26 @@ module lmh_top_tb;
               data[32*word +: 32] = w_state & 32'hBFBF_BFBF;
             end
             w_state = xorshift32(w_state);
-            w_data <= data;
-            w_scale <= 16'((w_state & 32'h0000_0F0F) + 32'h0000_7878);
+            w_data_next <= data;
+            w_scale_next <= 16'((w_state & 32'h0000_0F0F) + 32'h0000_7878);
           end else begin
-            w_data <= w_mem[slot * W_STRIDE + w_position][511:0];
-            w_scale <= w_mem[slot * W_STRIDE + w_position][527:512];
+            w_data_next <= w_mem[slot * W_STRIDE + w_position][511:0];
+            w_scale_next <= w_mem[slot * W_STRIDE + w_position][527:512];
           end
           w_loaded = 1'b1;
         end
         w_offer <= w_loaded && w_budget != 0 && !(w_gaps && $urandom_range(3) == 0);
       end
+      w_valid_before = w_valid;
+    end else begin
+      w_valid_before = 1'b0;
     end
+  end
+
+  always @(negedge core_clk) begin
+    w_offer_pin <= w_offer;
+    w_data <= w_data_next;
+    w_scale <= w_scale_next;
   end
 
   // Result sink, reset with the core domain
@@ -379,10 +415,11 @@ module lmh_top_tb;
   bit res_hold = 1'b0;
   bit res_random = 1'b0;
   logic res_ready_register = 1'b0;
+  logic res_ready_pin = 1'b0;
   bit res_was_stalled = 1'b0;
   logic [64:0] res_stalled_beat = '0;
 
-  assign res_tready = res_ready_register & core_rst_n;
+  assign res_tready = res_ready_pin & core_rst_n;
 
   always @(posedge core_clk) begin
     if (core_rst_n) begin
@@ -427,6 +464,10 @@ module lmh_top_tb;
     end else begin
       res_was_stalled = 1'b0;
     end
+  end
+
+  always @(negedge core_clk) begin
+    res_ready_pin <= res_ready_register;
   end
 
   // A core reset flushes the stream partners
@@ -484,8 +525,28 @@ module lmh_top_tb;
   int last_access_core_cycle = 0;
   bit error_first_cycle = 1'b0;
 
-  assign ahb_hready = (data_valid && data_to_dut) ? ahb_hreadyout
-                    : !(data_valid && (other_wait != 0 || other_hold));
+  // Master state moves on the rising edge, and the pins and the other slave's ready follow on the falling edge
+  logic master_hsel = 1'b0;
+  logic [11:0] master_haddr = '0;
+  logic [1:0] master_htrans = 2'b00;
+  logic master_hwrite = 1'b0;
+  logic [2:0] master_hsize = 3'b010;
+  logic [31:0] master_hwdata = '0;
+  logic dut_owns_data = 1'b0;
+  logic other_busy = 1'b0;
+
+  assign ahb_hready = dut_owns_data ? ahb_hreadyout : !other_busy;
+
+  always @(negedge fabric_clk) begin
+    ahb_hsel <= master_hsel;
+    ahb_haddr <= master_haddr;
+    ahb_htrans <= master_htrans;
+    ahb_hwrite <= master_hwrite;
+    ahb_hsize <= master_hsize;
+    ahb_hwdata <= master_hwdata;
+    dut_owns_data <= data_valid && data_to_dut;
+    other_busy <= data_valid && (other_wait != 0 || other_hold);
+  end
 
   always @(posedge fabric_clk) begin
     if (ahb_hready === 1'b1) begin
@@ -507,22 +568,22 @@ module lmh_top_tb;
       data_cycles <= 0;
       other_wait <= (address_valid && !address_phase.to_dut) ? address_phase.wait_states : 0;
       if (address_valid && address_phase.write) begin
-        ahb_hwdata <= address_phase.wdata;
+        master_hwdata <= address_phase.wdata;
       end
       if (ahb_queue.size() > 0) begin
         automatic ahb_transfer_t next = ahb_queue.pop_front();
         address_valid <= 1'b1;
         address_phase <= next;
-        ahb_hsel <= next.to_dut;
-        ahb_haddr <= next.address;
-        ahb_htrans <= next.active ? 2'b10 : 2'b00;
-        ahb_hwrite <= next.write;
-        ahb_hsize <= next.size;
+        master_hsel <= next.to_dut;
+        master_haddr <= next.address;
+        master_htrans <= next.active ? 2'b10 : 2'b00;
+        master_hwrite <= next.write;
+        master_hsize <= next.size;
       end else begin
         address_valid <= 1'b0;
-        ahb_hsel <= 1'b0;
-        ahb_htrans <= 2'b00;
-        ahb_hwrite <= 1'b0;
+        master_hsel <= 1'b0;
+        master_htrans <= 2'b00;
+        master_hwrite <= 1'b0;
       end
     end else begin
       data_cycles <= data_cycles + 1;
@@ -728,7 +789,7 @@ module lmh_top_tb;
 
   always @(posedge fabric_clk) begin
     if (checks_armed) begin
-      if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata, pwr_lane_req, irq, scan_out})
+      if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata, pwr_lane_req, irq})
           && unknown_reports < 5) begin
         unknown_reports++;
         fail($sformatf("unknown output: hreadyout %b hresp %b req %b irq %b hrdata %h", ahb_hreadyout, ahb_hresp,
@@ -994,6 +1055,9 @@ module lmh_top_tb;
       stream.slot = slot;
       stream.beats = case_w_beats[slot];
       stream.computes = with_results;
+      stream.discarded = shape != SHAPE_NORMAL && !with_results;
+      stream.id = w_streams;
+      w_streams++;
       w_queue.push_back(stream);
       if (with_results) begin
         if (!case_has_results[slot]) begin
@@ -1105,7 +1169,11 @@ module lmh_top_tb;
       check_counts(name);
     endtask
 
+    // A step that loses power with many weight beats left discards them
     task power_loss();
+      if (w_queue.size() > 0 && w_queue[0].beats - w_position > 64) begin
+        w_discard_id = w_queue[0].id;
+      end
       #0.21;
       regulator_fail = 1'b1;
     endtask
@@ -1517,9 +1585,16 @@ module lmh_top_tb;
       note("POWER_UP after a held POWER_DOWN: the lanes stay on");
 
       // Scan mode holds the request high. The engine is then reset before scan mode ends, as the
-      // integration notes require, and must come back with the lanes powering down.
+      // integration notes require, and must come back with the lanes powering down. The interrupt is
+      // raised first, because a fabric reset in scan mode comes straight from its pin and must clear it.
       reg_write(REG_CTRL, CMD_POWER_DOWN);
       wait_power(LANES_OFF, "lanes off before scan mode");
+      reg_write(REG_IRQ_ENABLE, 32'h2);
+      reg_write(REG_CTRL, CMD_POWER_UP | CMD_POWER_DOWN);
+      wait_fabric(4);
+      if (irq !== 1'b1) begin
+        fail("irq low with ERROR.COMMAND set and enabled");
+      end
       set_pin(PIN_SCAN_MODE, 1'b1, 0.2);
       #1.0;
       if (pwr_lane_req !== 1'b1) begin
@@ -1529,7 +1604,11 @@ module lmh_top_tb;
       wait_fabric(10);
       post_pin(PIN_CORE_RESET, 1'b0, 0.3);
       set_pin(PIN_FABRIC_RESET, 1'b0, 0.0);
-      wait_fabric(20);
+      wait_fabric(2);
+      if (irq !== 1'b0) begin
+        fail("irq not cleared two fabric cycles into a fabric reset in scan mode");
+      end
+      wait_fabric(18);
       if (pwr_lane_req !== 1'b1) begin
         fail("pwr_lane_req fell in scan mode");
       end
@@ -1920,7 +1999,7 @@ module lmh_top_tb;
       note("interrupt, STATUS, STEP_COUNT and CYCLE_COUNT");
 
       // Core registers while only the core is in reset
-      reg_write(REG_PWR_OFF_MIN, 32'd100);
+      reg_write(REG_PWR_OFF_MIN, 32'd300);
       set_pin(PIN_CORE_RESET, 1'b0, 0.41);
       wait_fabric(20);
       reg_expect(REG_STATUS, ST_CORE_RESET, "STATUS in a core reset");
@@ -1939,12 +2018,12 @@ module lmh_top_tb;
       set_pin(PIN_CORE_RESET, 1'b1, 0.17);
       wait_status(ST_CORE_RESET, 32'h0, 400, "core leaves reset");
       reg_expect(REG_STEP_COUNT, 32'h0, "STEP_COUNT after a core reset");
-      reg_expect(REG_PWR_OFF_MIN, 32'd100, "PWR_OFF_MIN kept across a core reset");
+      reg_expect(REG_PWR_OFF_MIN, 32'd300, "PWR_OFF_MIN kept across a core reset");
       reg_expect(REG_PWR_IDLE, 32'd0, "PWR_IDLE kept across a core reset");
       note("core registers answer ERROR while only the core is in reset");
 
       // The resent minimum off time holds between a power-down and a power-up
-      off_min_cycles = 100;
+      off_min_cycles = 300;
       reg_write(REG_CTRL, CMD_POWER_UP);
       wait_power(LANES_ON, "power-up");
       rises = request_rises;
@@ -1972,6 +2051,15 @@ module lmh_top_tb;
       reg_expect(REG_ERROR, 32'h0, "ties: no error");
       run_case("nonfinite");
       reg_expect(REG_ERROR, ERR_NONFINITE, "nonfinite: ERROR.NONFINITE");
+      reg_write(REG_ERROR, ERR_ALL);
+
+      // Each lane's non-finite flag alone
+      for (int step = 0; case_step_exists("lone_nonfinite", step); step++) begin
+        load_case(step % SLOTS, "lone_nonfinite", step);
+        run_step(step % SLOTS);
+        expect_error_bits(ERR_NONFINITE, $sformatf("non-finite row in lane %0d alone", step));
+      end
+      check_counts("lone_nonfinite");
     endtask
 
     task run();
@@ -1991,9 +2079,18 @@ module lmh_top_tb;
         test_tlast();
       end else if (test_name == "backpressure") begin
         test_backpressure();
-      end else if (test_name == "scales" || test_name == "one_row" || test_name == "rising"
-                   || test_name == "two_steps") begin
-        test_cases(test_name);
+      end else if (test_name == "scales") begin
+        test_cases("scales");
+      end else if (test_name == "one_row") begin
+        test_cases("one_row");
+        test_cases("ln_entries");
+      end else if (test_name == "rising") begin
+        test_cases("rising");
+        test_cases("ranks");
+      end else if (test_name == "two_steps") begin
+        test_cases("two_steps");
+        test_cases("deep");
+        test_cases("dominant");
       end else if (test_name == "registers") begin
         test_registers();
       end else if (test_name == "ties_nonfinite") begin

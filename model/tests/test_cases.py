@@ -96,7 +96,7 @@ class StepFilesTest(unittest.TestCase):
                     with self.subTest(case=folder, step=number):
                         self.check_step(folder, number)
                     checked += 1
-        self.assertEqual(checked, 12)
+        self.assertEqual(checked, 21)
 
     def test_lanes(self):
         checked = 0
@@ -127,7 +127,7 @@ class StepFilesTest(unittest.TestCase):
                 incoming = read_hex(path + "mg_in", 12)
                 self.assertEqual(engine.merge_frame(incoming, lane), read_hex(path + "mg_out", 12))
                 checked += 1
-        self.assertEqual(checked, 3)
+        self.assertEqual(checked, 8)
 
 
 if __name__ == "__main__":
