@@ -19,7 +19,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 .PHONY: all test test-scripts signoff-design lane-synth lane-floorplan lane-place lane-check lane-equiv \
         lane-early lane-image lane-views lane-congestion lane-cts lane-grt lane-route lane-final lane-gds lane-final-check \
         lane-columns lane-ir-estimate test-clock-check lane-signoff top-synth top-floorplan top-place top-early top-image \
-        top-congestion top-bumps top-cts top-grt top-route clean-lane clean-top FORCE
+        top-congestion top-bumps top-cts top-grt top-route top-final clean-lane clean-top FORCE
 all: lane-place top-place
 
 # Lane partition
@@ -310,6 +310,25 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP)/stamps/route
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-route: $(TOP_RESULTS)/5_route.odb
+
+# Final database, with its extracted parasitics and timing at both corners
+$(TOP)/stamps/final: FORCE
+	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/final_post.tcl flow/top/slack.tcl
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP)/stamps/final
+	$(TOP_ORFS) do-finish
+	$(PYTHON) tools/check_log.py $(TOP)/orfs/logs/asap7/lmh_top/base/[456]_*.log
+
+TOP_FINAL = $(TOP)/final
+
+$(TOP_FINAL)/lmh_top.def: $(TOP_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.def $@
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/lmh_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/lmh_top.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/lmh_top.sdc
+
+top-final: $(TOP_FINAL)/lmh_top.def
 
 top-congestion: $(TOP_RESULTS)/3_place.odb
 	ODB=$< PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 REPORT=$(TOP)/congestion.rpt \

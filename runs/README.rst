@@ -32,7 +32,21 @@ top placement 9          placement       -324.6    -15,995    +25.5     0       
 top placement 10         placement       -102.8    -5,891.6   +20.4     0         not run  n/a         `Top record 2`_
 top placement 11         placement       -87.4     -1,425.3   +20.4     0         not run  n/a         `Top record 2`_
 top placement 12         placement       +12.1     0          +20.4     0         not run  155,094     `Top record 2`_
+top placement 13         placement       +15.6     0          +5.1      n/a       not run  n/a         `Top route record`_
+top clock tree 1         clock tree      -109.2    -1,409.6   +4.1      n/a       n/a      155,258     `Top route record`_
+top clock tree 2         clock tree      -199.5    -5,581.6   +0.9      n/a       n/a      n/a         `Top route record`_
+top clock tree 3         clock tree      -70.9     -1,180.8   +4.5      n/a       n/a      155,310     `Top route record`_
+top clock tree 4         clock tree      -44.9     -657.2     +10.0     n/a       n/a      155,242     `Top route record`_
+top clock tree 5         clock tree      -37.9     -722.2     +9.8      n/a       n/a      155,244     `Top route record`_
+top clock tree 6         clock tree      -20.2     -161.3     +10.0     n/a       n/a      155,251     `Top route record`_
+top clock tree 7         clock tree      -45.9     -48.2      +4.7      n/a       n/a      155,167     `Top route record`_
+top global route 1       global route    +0.2      0          -6.1      0         n/a      156,045     `Top route record`_
+top route 1              detailed route  -17.3     -1,638     +8.7      0         0        156,045     `Top route record`_
 =======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
+
+Clock-tree and global-route rows at the top give the flow's own timing on estimated parasitics, with
+the hold figure at FF. The DRC count of top route 1 is the router's alone, since the rule deck was not
+run.
 
 Synthesis figures in parentheses are the synthesis tool's own estimate of the layout. Areas are the
 placed design (cells and macros), or for synthesis the netlist with its macros; at the top the lanes
@@ -42,4 +56,5 @@ count as macros.
 .. _Lane route record: lane-route-1.rst
 .. _Top record: top-place-1.rst
 .. _Top record 2: top-place-2.rst
+.. _Top route record: top-route-1.rst
 .. _Lane width record: lane-width.rst

@@ -11,6 +11,11 @@ export ADDITIONAL_LEFS = $(LANE_VIEWS)/lmh_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/lmh_lane_SS.lib
 export SDC_FILE = $(PROJECT_DIR)/constraints/lmh_top_func.sdc
 
+# Timing corners for repair from placement on: SS and FF, each with the lane's view of that corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/lmh_lane_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/lmh_lane_FF.lib
+
 # Floorplan: the outline comes from the lane's size (outline.tcl)
 include $(OUTLINE)
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/top/pins.tcl
@@ -34,6 +39,29 @@ export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/report_place.tcl
 
+# Clock tree: the lanes' clock pins are balanced by the insertion delay in their views, and the SDC is read
+# again against the built tree before setup and hold are repaired, so the flow's own repair is skipped
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/top/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/top/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Leaves aim at 60 ps of slew at SS, where the default 37.5 ps took the tree to 16 levels and 750 ps; the
+# clock pins stay within the 60 ps limit at TT. The tree keeps the RVT buffers of the lane's own tree, so
+# that the lanes stay balanced against the top's registers at both corners.
+export CTS_ARGS = -max_slew 60
+export TOP_SDC = $(PROJECT_DIR)/constraints/lmh_top_func.sdc
+export HOLD_SLACK_MARGIN = 10
+
 # Routing: signals on M2 to M7, power on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top/grt_post.tcl
+
+# Filler cells alone, as in the lane
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# Final report: timing on the extracted parasitics at each corner. The flow's own drop analysis is left
+# out, because it feeds every M9 strap and the platform gives M8 and M9 no resistance; the drop is
+# measured by sign-off from the bumps.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/top/final_post.tcl
