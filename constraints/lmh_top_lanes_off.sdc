@@ -41,10 +41,14 @@ set fabric [at_mean_arrival fabric_clk]
 # Asynchronous inputs: the regulator's power-good and the raw resets reach only synchronizers. Each gets
 # a clock so that its paths are timed at all, and the bound of one core period replaces the budget.
 set async_inputs [get_ports {pwr_lane_good core_rst_n fabric_rst_n}]
-set_input_delay {*}$core 0 [get_ports {pwr_lane_good core_rst_n}]
-set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
+# Their input delay is on the ideal clock, not at the mean arrival: with a reference pin the
+# -ignore_clock_latency bound would count from the tree's latency and lose it from the period.
+set_input_delay -clock core_clk 0 [get_ports {pwr_lane_good core_rst_n}]
+set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 set_max_delay 833 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
+# Nothing samples the chain outputs while scan_en is 0; the shift constraints time them.
+set_false_path -to [get_ports scan_out[*]]
 
 # Weight stream, controller adjacent
 set_input_delay {*}$core -max 330 [get_ports {w_valid w_data[*] w_scale[*]}]
