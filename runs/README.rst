@@ -19,6 +19,7 @@ lane clock tree 1        clock tree      -1.0      -1.0       -22.7     n/a     
 lane route 1             sign-off        +26.1     0          +6.3      0         0        10,556      `Lane route record`_
 lane route 2             sign-off        +29.3     0          +5.5      0         0        10,538      `Lane route record`_
 lane route 3             sign-off        +18.8     0          +4.7      0         0        10,556      `Lane route record`_
+lane sign-off 5          SIGNOFF PASS    +18.8     0          +4.7      0         0        18,848 die  `Lane sign-off record`_
 top synthesis 1          synthesis       (-39)     n/a        n/a       n/a       n/a      88,836      `Top record`_
 top placement 1          placement       -364.2    -36,542    +25.8     n/a       not run  n/a         `Top record`_
 top placement 2          placement       -3,203.5  -224,044   +23.0     n/a       not run  n/a         `Top record`_
@@ -58,3 +59,4 @@ count as macros.
 .. _Top record 2: top-place-2.rst
 .. _Top route record: top-route-1.rst
 .. _Lane width record: lane-width.rst
+.. _Lane sign-off record: lane-signoff-2.rst

@@ -10,6 +10,7 @@ lmh_lane,excepted_endpoints,0
 lmh_lane,exceptions,4
 lmh_lane,hold_slack_ns,0.004706
 lmh_lane,period_ns,0.833
+lmh_lane,power_mw,51.5462
 lmh_lane,setup_slack_ns,0.018832
 lmh_lane,synth_cells,28802
 lmh_lane,timed_endpoints,24176
