@@ -47,8 +47,6 @@ set_input_delay -clock core_clk 0 [get_ports {pwr_lane_good core_rst_n}]
 set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 set_max_delay 833 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
-# Nothing samples the chain outputs while scan_en is 0; the shift constraints time them.
-set_false_path -to [get_ports scan_out[*]]
 
 # Weight stream, controller adjacent
 set_input_delay {*}$core -max 330 [get_ports {w_valid w_data[*] w_scale[*]}]
