@@ -16,7 +16,9 @@ router violations, but misses setup at SS by 17 ps on the hidden-state inputs an
 misses in the shift and `lanes_off` modes that its flow does not yet repair (`runs/top-route-1.rst`);
 its GDS, deck checks, IR and full sign-off run have not been made. The lane width `LANE_WEIGHTS` is 4,
 the width whose cell count came nearest the specification's estimate (`runs/lane-width.rst`). The RTL is
-not frozen. Figures below come from the runs named in `runs/README.rst`.
+not frozen. Figures below come from the runs named in `runs/README.rst`: the lane's sign-off run 5 on
+the design of commit `9522bee`, the top's route 1 on commit `18704f2` (the top's constraints changed
+after it, in `3626ea9`). Known misses are listed in `signoff/pending`.
 
 ## Targets and results
 
