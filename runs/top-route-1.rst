@@ -69,10 +69,11 @@ first routes). Use was 7% over M2 to M7, and the tightest spot was at 96% of wha
 can fill, at the pin group in the middle of the north edge. The repair that follows global routing
 inserted 9,437 buffers, nearly all on nets that run over the lanes, whose pins want sharper edges
 than the bare wire gives. After it, setup at SS was met (+0.2 ps) and hold at FF missed by 6.1 ps on
-five ``hs_tdata`` inputs. Our stop before detailed routing first asked for no hold miss. It now
-allows hold misses within 2% of the period, like setup, because the routed top is needed for its
-layout checks, and a miss this small on port inputs is decided by the extracted parasitics. Here
-they cleared it.
+five ``hs_tdata`` inputs. Our stop before detailed routing asks for no hold miss. For this run it
+was loosened to allow hold misses within 2% of the period, so that the top could be routed for its
+layout checks, and the extracted parasitics then cleared the miss. The stop has since been put back
+as it was, so ``make top-route`` now ends at global route on this database (hold -6.1 ps at FF) until
+the hold miss on the hidden-state inputs is repaired before routing.
 
 Detailed routing converged in six passes (2,099, 412, 148, 47, 35, then 0 violations), with no
 antenna violation, 556 mm of wire, and nothing on M8 or M9.

@@ -12,11 +12,10 @@ foreach corner {slow fast} {
 report_corner_slack $reports/5_grt_slack.rpt
 report_design_area >> $reports/5_grt_slack.rpt
 
-# Detailed routing starts only with setup and hold each within 2% of the period. A smaller hold miss is
-# judged again on the extracted parasitics, because the layout's own checks need the routed top. The
-# router itself refuses a global route with overflow.
+# Detailed routing starts only with timing nearly met: setup within 2% of the period and no hold miss.
+# The router itself refuses a global route with overflow.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup < -0.02 * 833 || $hold < -0.02 * 833} {
+if {$setup < -0.02 * 833 || $hold < 0} {
   error [format "global route: setup %.1f ps, hold %.1f ps; not routing further" $setup $hold]
 }
