@@ -49,6 +49,12 @@ Clock-tree and global-route rows at the top give the flow's own timing on estima
 the hold figure at FF. The DRC count of top route 1 is the router's alone, since the rule deck was not
 run.
 
+Commits. Runs made while a part was being written ran on the working tree just before the commit
+that landed it: lane synthesis and placement 1 before ``c6199af`` (RTL of ``a16a6c1`` and ``c06792d``),
+lane synthesis and placement 2 at ``15c1235``, lane route 1 to 3 before ``45c4b79``, lane sign-off 5 at
+``9522bee``, top placements 1 to 9 before ``82bceee``, top placement 10 before ``21f1d8a``, 11 at
+``21f1d8a``, 12 at ``eab637a``, and top placement 13 and top route 1 before ``18704f2``.
+
 Synthesis figures in parentheses are the synthesis tool's own estimate of the layout. Areas are the
 placed design (cells and macros), or for synthesis the netlist with its macros; at the top the lanes
 count as macros.
