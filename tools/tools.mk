@@ -6,3 +6,6 @@ LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT = $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit
 PROVE = python3 tools/prove.py
 SIMULATE = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps --seed 1
+
+# Settings of the layout tool that the flow's hooks source by name
+LAYOUT_SETTINGS = $(PROJECT_DIR)/tools/layout_settings.tcl
