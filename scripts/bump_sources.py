@@ -11,6 +11,9 @@ import sys
 from pathlib import Path
 
 PITCH = 50.0
+# Feed points along the strap under each 16 um bump pad, since M9 is thin enough that a single point
+# per bump overstates the drop
+PAD_POINTS = (-6.0, -2.0, 2.0, 6.0)
 
 
 def main():
@@ -42,7 +45,7 @@ def main():
             straps.setdefault(net.group(1), set()).add(round(centre, 3))
 
     def rows_in(bottom, top):
-        count = max(1, int((top - bottom) // PITCH))
+        count = max(1, int((top - bottom) / PITCH + 0.5))
         first = bottom + (top - bottom - (count - 1) * PITCH) / 2
         return [round(first + index * PITCH, 3) for index in range(count)]
 
@@ -61,7 +64,8 @@ def main():
     for net, points in sources.items():
         if not points:
             sys.exit(f"bump_sources.py: no M9 straps of {net}")
-        print(f"sources.{net} = [" + ", ".join(f'["M9", {x}, {y}]' for x, y in points) + "]")
+        feeds = [(x, round(y + offset, 3)) for x, y in points for offset in PAD_POINTS]
+        print(f"sources.{net} = [" + ", ".join(f'["M9", {x}, {y}]' for x, y in feeds) + "]")
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-include = "signoff/lmh_top.limits.toml"
+include = ["signoff/lmh_top.limits.toml", "signoff/lmh_top_bumps.toml"]
 design = "designs/lmh_top.json"
 
 [files]
@@ -32,6 +32,19 @@ sdc = ["constraints/lmh_top_shift.sdc"]
 [[mode]]
 name = "lanes_off"
 sdc = ["constraints/lmh_top_lanes_off.sdc"]
+
+# Scan flops are swapped in after the floorplan and the chains stitched after a first global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow; the RTL declares the scan ports with the outputs tied low"
+
+# Power over the compute phase of the sustained workload, with each lane at its own run's power
+[power]
+workload = "test=workload"
+from_ns = "compute_start_ns"
+to_ns = "compute_end_ns"
 
 # Asynchronous inputs that the specification names
 [[crossing]]

@@ -136,6 +136,20 @@ foreach entry $::env(SCAN_CHAINS) {
     }
     set order [lindex $best 1]
 
+    # The flop nearest the scan output pin goes last, so that the chain's output wire is short in the
+    # functional modes too, where it is timed against half a period. Synchronizer stages keep their place.
+    set last {}
+    foreach inst $order {
+      if {[dict exists $next_stage $inst] || $inst in $second_stages} continue
+      lassign [$inst getLocation] x y
+      set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$last eq "" || $reach < [lindex $last 0]} { set last [list $reach $inst] }
+    }
+    if {$last ne ""} {
+      set index_last [lsearch -exact $order [lindex $last 1]]
+      set order [concat [lreplace $order $index_last $index_last] [list [lindex $last 1]]]
+    }
+
     set net [port_net $block "scan_in\[$index\]"]
     foreach inst $order {
       [$inst findITerm SI] connect $net

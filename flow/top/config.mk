@@ -54,7 +54,11 @@ export HOLD_SLACK_MARGIN = 10
 # Routing: signals on M2 to M7, power on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top/modes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top/grt_post.tcl
+
+# The lane's own GDS is merged into the top's
+export ADDITIONAL_GDS = $(LANE_GDS)
 
 # Filler cells alone, as in the lane
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

@@ -40,10 +40,9 @@ $clock_pin connect $tap
 puts [format "Clock tree: %s on %s, %d of %d levels from the root, worse setup slack %.1f ps" $enable_register \
   [$tap getName] [expr {[llength $path] - 1 - [lsearch $path $tap]}] [expr {[llength $path] - 1}] $worse]
 
-# Port delays count from the mean clock arrival once the tree stands, so the SDC is read again
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
+# Port delays count from the mean clock arrival once the tree stands, so the SDC is read again, with
+# the shift and lanes-off modes beside it
+source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 
 report_corner_slack $reports/4_tree_slack.rpt

@@ -2,8 +2,9 @@
 
 set reports $::env(REPORTS_DIR)
 source [file join [file dirname [info script]] slack.tcl]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+source [file join [file dirname [info script]] modes.tcl]
+foreach scene [get_scenes] {
+  read_spef -corner [get_name $scene] $::env(RESULTS_DIR)/6_final.spef
 }
 
 foreach corner {slow fast} {

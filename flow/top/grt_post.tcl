@@ -12,10 +12,11 @@ foreach corner {slow fast} {
 report_corner_slack $reports/5_grt_slack.rpt
 report_design_area >> $reports/5_grt_slack.rpt
 
-# Detailed routing starts only with timing nearly met: setup within 2% of the period and no hold miss.
-# The router itself refuses a global route with overflow.
+# Detailed routing starts only with timing nearly met: setup and hold within 2% of the period, in every
+# mode. What is left is repaired on the extracted parasitics after routing. The router itself refuses a
+# global route with overflow.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup < -0.02 * 833 || $hold < 0} {
+if {$setup < -0.02 * 833 || $hold < -0.02 * 833} {
   error [format "global route: setup %.1f ps, hold %.1f ps; not routing further" $setup $hold]
 }
