@@ -368,7 +368,7 @@ FLAT_LANE_NETLIST ?= $(LANE_FINAL)/lmh_lane.v
 FLAT_LANE_SPEF ?= $(LANE_FINAL)/lmh_lane.spef
 FLAT_MODES ?= func shift lanes_off
 FLAT_CORNERS ?= SS FF
-# Layout runs share the machine's cores
+# Layout runs share the machine, so a session takes four threads at most
 FLAT_THREADS ?= 4
 
 # $(call flat_session,MODE,CORNER,SDC,NAME) writes $(FLAT)/NAME.rpt and NAME.log
@@ -390,17 +390,19 @@ flat-timing:
 	done; done; \
 	if [ -n "$$failed" ]; then echo "Flat timing failed:$$failed (reports in $(FLAT))"; exit 1; fi
 
-# The check must fail on the functional constraints with the core clock period cut
-FLAT_CUT_PERIOD ?= 700
+# The check must fail on the functional constraints with the core clock period cut. FF is the default
+# corner because functional setup there has the most room.
+FLAT_CUT_PERIOD ?= 600
+FLAT_CUT_CORNER ?= FF
 
 test-flat-timing:
 	@mkdir -p $(FLAT)
-	rm -f $(FLAT)/func_cut_SS.rpt
+	rm -f $(FLAT)/func_cut_$(FLAT_CUT_CORNER).rpt
 	sed 's/^create_clock -name core_clk -period 833 /create_clock -name core_clk -period $(FLAT_CUT_PERIOD) /' \
 	  constraints/lmh_top_func.sdc > $(FLAT)/lmh_top_func_cut.sdc
 	grep -q "^create_clock -name core_clk -period $(FLAT_CUT_PERIOD) " $(FLAT)/lmh_top_func_cut.sdc
-	! $(call flat_session,func_cut,SS,$(FLAT)/lmh_top_func_cut.sdc,func_cut_SS)
-	grep "^flat func_cut SS: setup WNS -" $(FLAT)/func_cut_SS.rpt
+	! $(call flat_session,func_cut,$(FLAT_CUT_CORNER),$(FLAT)/lmh_top_func_cut.sdc,func_cut_$(FLAT_CUT_CORNER))
+	grep "^flat func_cut $(FLAT_CUT_CORNER): setup WNS -" $(FLAT)/func_cut_$(FLAT_CUT_CORNER).rpt
 
 # What CI runs
 
@@ -434,7 +436,7 @@ reset-sim:
 	$(PYTHON) scripts/reset_sim.py $(SIM_PLATFORM) --out $(SIM_CHECKS)/reset
 	$(PYTHON) scripts/reset_sim.py $(SIM_PLATFORM) --out $(SIM_CHECKS)/reset --broken
 
-SCAN_NETLISTS = --lane $(LANE_FINAL)/lmh_lane.v --top $(TOP_RESULTS)/3_place.v
+SCAN_NETLISTS = --lane $(LANE_FINAL)/lmh_lane.v --top $(TOP_FINAL)/lmh_top.v
 
 scan-sim:
 	$(PYTHON) scripts/scan_sim.py $(SIM_PLATFORM) $(SCAN_NETLISTS) --out $(SIM_CHECKS)/scan

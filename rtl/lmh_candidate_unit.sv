@@ -216,7 +216,13 @@ module lmh_candidate_unit (
     );
   end
 
-  row_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(row_valid && busy));
-  merge_after_final: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(list_read && busy));
+  // Checks start once reset has acted, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  row_spacing: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(row_valid && busy));
+  merge_after_final: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(list_read && busy));
 
 endmodule

@@ -327,13 +327,19 @@ module lmh_dot_array
   assign idle = slice == 9'd0 && !a_valid && !b_valid && block_busy == 4'd0 && block_done == 4'd0
              && !feed_busy && !close_busy && !closed_valid && !accumulator_busy;
 
+  // Checks start once reset has acted, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
   // The scale of a block comes with its last slice
-  scale_with_block_end: assert property (@(posedge clk) disable iff (clear !== 1'b0)
+  scale_with_block_end: assert property (@(posedge clk) disable iff (!reset_seen || clear !== 1'b0)
     !wt_valid || wt_scale_valid == (slice[1:0] == 2'd3));
 
   // At four weights a cycle, slices come at most every other cycle
   if (WEIGHTS == 4) begin : g_spacing
-    slices_apart: assert property (@(posedge clk) disable iff (clear !== 1'b0) !(a_valid && wt_valid));
+    slices_apart: assert property (@(posedge clk) disable iff (!reset_seen || clear !== 1'b0) !(a_valid && wt_valid));
   end
 
 endmodule

@@ -85,6 +85,12 @@ module lmh_hs_chain (
   assign sram_addr = word_valid ? word_addr : read_addr;
   assign sram_wdata = word_data;
 
-  load_compute_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(word_valid && read_enable));
+  // Checks start once reset has acted, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  load_compute_apart: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(word_valid && read_enable));
 
 endmodule

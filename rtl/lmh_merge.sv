@@ -207,9 +207,15 @@ module lmh_merge (
   // where the position is known, and each word leaves exactly 3 cycles later.
   assign frame_end = word_head == 2'd0 && word_slot == 4'd0;
 
-  frame_continues: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(word_valid && !word_first) || (stage2_valid && !frame_end));
-  frame_complete: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(word_valid && word_first) || frame_end);
-  frame_not_cut: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) word_valid || !stage2_valid || frame_end);
-  frame_leaves_whole: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(stage3_valid && !stage3_first) || mg_out_valid);
+  // Checks start once reset has acted, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  frame_continues: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(word_valid && !word_first) || (stage2_valid && !frame_end));
+  frame_complete: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(word_valid && word_first) || frame_end);
+  frame_not_cut: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) word_valid || !stage2_valid || frame_end);
+  frame_leaves_whole: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(stage3_valid && !stage3_first) || mg_out_valid);
 
 endmodule

@@ -8,7 +8,7 @@ from pathlib import Path
 OUTPUT_PINS = {"Y", "QN", "GCLK", "CON", "SN", "H", "L"}
 SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"(BUFx\w+|HB\dx\w+)_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"INVx\w+_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$")
 CLAMP = re.compile(r"AND2x\w+_ASAP7_75t_(R|L|SL)$")
 
 

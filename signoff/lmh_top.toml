@@ -51,3 +51,33 @@ to_ns = "compute_end_ns"
 scheme = "synchroniser"
 from = ["pwr_lane_good"]
 reason = "the regulator's power-good is an outside pin, synchronized in the core and fabric domains"
+
+# AHB-Lite inputs that the register block ignores
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]"]
+reason = "registers are 32-bit words at word offsets, and every transfer size reads or writes the whole word"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
+reason = "burst type and protection are ignored; every transfer is taken as a single word"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is captured when htrans[1] is high (NONSEQ or SEQ); IDLE and BUSY both get a zero-wait OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+         "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+         "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a writable field above bit 15"
+
+# Result beat bits that the interface defines as zero
+[[allow]]
+what = "constant_output"
+names = ["res_tdata[56]", "res_tdata[57]", "res_tdata[58]", "res_tdata[59]", "res_tdata[60]", "res_tdata[61]",
+         "res_tdata[62]", "res_tdata[63]"]
+reason = "bits 63:56 of every result beat are 0"
