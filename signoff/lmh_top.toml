@@ -33,6 +33,44 @@ sdc = ["constraints/lmh_top_shift.sdc"]
 name = "lanes_off"
 sdc = ["constraints/lmh_top_lanes_off.sdc"]
 
+# Raw reset pins, each into its own domain's reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "asynchronous reset pin, synchronized in the core domain and used synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.stage1"]
+reason = "asynchronous reset pin, synchronized in the fabric domain and used synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_power_seq.in_reset"]
+reason = "the core domain's reset state, synchronized into the fabric domain so that core-side accesses end with ERROR during a core reset"
+
+# Request and acknowledge of the command and status handshakes, and the sequencer's levels read by the registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_crossing.acknowledge", "u_cmd_crossing.request", "u_status_crossing.acknowledge",
+        "u_status_crossing.request", "u_power_seq.request", "u_power_seq.times_lost"]
+reason = "handshake request and acknowledge levels, the regulator request copy and the power-times flag, each through two flip-flops"
+
+# Handshake data words, held stable from request to acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_crossing.bundle"]
+to = ["u_cmd_crossing.command_data"]
+reason = "the command word is held from request to acknowledge and taken once the synchronized request rises (four-phase handshake)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.bundle_levels", "u_status_crossing.bundle_events"]
+to = ["u_status_crossing.levels", "u_status_crossing.events"]
+reason = "the status words are held from request to acknowledge and taken once the synchronized request rises (four-phase handshake)"
+
 # Scan flops are swapped in after the floorplan and the chains stitched after a first global placement
 [[inserted]]
 hold = { scan_en = 0 }
