@@ -19,7 +19,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 .PHONY: all test test-scripts signoff-design lane-synth lane-floorplan lane-place lane-check lane-equiv \
         lane-early lane-image lane-views lane-congestion lane-cts lane-grt lane-route lane-final lane-gds lane-final-check \
         lane-columns lane-ir-estimate test-clock-check lane-signoff top-synth top-floorplan top-place top-early top-image \
-        top-congestion top-bumps top-cts top-grt top-route top-final top-gds clean-lane clean-top FORCE
+        top-congestion top-bumps top-cts top-grt top-route top-final top-gds top-signoff handoff signoff clean-lane clean-top FORCE
 all: lane-place top-place
 
 # Lane partition
@@ -339,6 +339,11 @@ $(TOP_FINAL)/lmh_top.gds: $(TOP_RESULTS)/6_final.gds
 top-final: $(TOP_FINAL)/lmh_top.def
 top-gds: $(TOP_FINAL)/lmh_top.gds
 
+# The whole sign-off run of the top, after the lane's, in its own folder
+TOP_SIGNOFF_OUT ?= $(BUILD)/signoff/lmh_top
+top-signoff: $(TOP_FINAL)/lmh_top.def $(TOP_FINAL)/lmh_top.gds
+	signoff run $(TOP_SIGNOFF) -j $(THREADS) --out $(TOP_SIGNOFF_OUT)
+
 top-congestion: $(TOP_RESULTS)/3_place.odb
 	ODB=$< PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 REPORT=$(TOP)/congestion.rpt \
 	  $(LAYOUT) flow/congestion.tcl > $(TOP)/congestion.log 2>&1 || { tail -5 $(TOP)/congestion.log; exit 1; }
@@ -443,3 +448,27 @@ scan-sim:
 	for broken in chain request clamp; do \
 	  $(PYTHON) scripts/scan_sim.py $(SIM_PLATFORM) $(SCAN_NETLISTS) --out $(SIM_CHECKS)/scan --broken $$broken || exit 1; \
 	done
+
+# Hand-off views: the lane's abstract, timing views, netlist and parasitics, and the routed top
+HANDOFF = $(BUILD)/handoff
+
+handoff: lane-views $(LANE_FINAL)/lmh_lane.def $(LANE_FINAL)/lmh_lane.gds $(TOP_FINAL)/lmh_top.def $(TOP_FINAL)/lmh_top.gds
+	@mkdir -p $(HANDOFF)/lmh_lane $(HANDOFF)/lmh_top
+	cp $(LANE_FINAL)/lmh_lane.gds $(LANE_FINAL)/lmh_lane.v $(LANE_FINAL)/lmh_lane.spef $(HANDOFF)/lmh_lane/
+	cp $(LANE_VIEWS)/lmh_lane.lef $(LANE_VIEWS)/lmh_lane_SS.lib $(LANE_VIEWS)/lmh_lane_TT.lib $(LANE_VIEWS)/lmh_lane_FF.lib $(HANDOFF)/lmh_lane/
+	cp $(LANE_SDC) $(HANDOFF)/lmh_lane/lmh_lane.sdc
+	cp $(TOP_FINAL)/lmh_top.gds $(TOP_FINAL)/lmh_top.def $(TOP_FINAL)/lmh_top.v $(TOP_FINAL)/lmh_top.spef $(HANDOFF)/lmh_top/
+	cp constraints/lmh_top_func.sdc constraints/lmh_top_shift.sdc constraints/lmh_top_lanes_off.sdc $(HANDOFF)/lmh_top/
+	cp power/lmh_top.upf $(HANDOFF)/lmh_top/
+	@ls -l $(HANDOFF)/lmh_lane $(HANDOFF)/lmh_top
+
+# Every level from a clean checkout to GDS, the sign-off command at each level, then the project's own
+# checks. Each part runs even when an earlier one fails, and the target fails if any did.
+signoff:
+	@failed=; \
+	for target in lane-signoff top-signoff lane-final-check scan-sim reset-sim flat-timing test-flat-timing \
+	              power-cycle-sim top-check upf-check ir-maps handoff; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and check passed"

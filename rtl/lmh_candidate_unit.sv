@@ -216,11 +216,16 @@ module lmh_candidate_unit (
     );
   end
 
-  // Checks start once reset has acted, since the state before it is arbitrary
-  bit reset_seen = 1'b0;
-  always @(posedge clk)
-    if (rst_n === 1'b0)
+  // Checks start once reset has been low for four cycles in a row. The lane
+  // clock can pass up to three edges before the top is in reset, and rst_n can
+  // read low by chance on each of them in a two-state start.
+  bit [3:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n === 1'b0};
+    if (&reset_history)
       reset_seen <= 1'b1;
+  end
 
   row_spacing: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(row_valid && busy));
   merge_after_final: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(list_read && busy));

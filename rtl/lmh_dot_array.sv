@@ -327,11 +327,16 @@ module lmh_dot_array
   assign idle = slice == 9'd0 && !a_valid && !b_valid && block_busy == 4'd0 && block_done == 4'd0
              && !feed_busy && !close_busy && !closed_valid && !accumulator_busy;
 
-  // Checks start once reset has acted, since the state before it is arbitrary
-  bit reset_seen = 1'b0;
-  always @(posedge clk)
-    if (rst_n === 1'b0)
+  // Checks start once reset has been low for four cycles in a row. The lane
+  // clock can pass up to three edges before the top is in reset, and rst_n can
+  // read low by chance on each of them in a two-state start.
+  bit [3:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n === 1'b0};
+    if (&reset_history)
       reset_seen <= 1'b1;
+  end
 
   // The scale of a block comes with its last slice
   scale_with_block_end: assert property (@(posedge clk) disable iff (!reset_seen || clear !== 1'b0)

@@ -207,11 +207,16 @@ module lmh_merge (
   // where the position is known, and each word leaves exactly 3 cycles later.
   assign frame_end = word_head == 2'd0 && word_slot == 4'd0;
 
-  // Checks start once reset has acted, since the state before it is arbitrary
-  bit reset_seen = 1'b0;
-  always @(posedge clk)
-    if (rst_n === 1'b0)
+  // Checks start once reset has been low for four cycles in a row. The lane
+  // clock can pass up to three edges before the top is in reset, and rst_n can
+  // read low by chance on each of them in a two-state start.
+  bit [3:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n === 1'b0};
+    if (&reset_history)
       reset_seen <= 1'b1;
+  end
 
   frame_continues: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(word_valid && !word_first) || (stage2_valid && !frame_end));
   frame_complete: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(word_valid && word_first) || frame_end);
