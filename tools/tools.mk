@@ -9,3 +9,4 @@ SIMULATE = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale
 
 # Settings of the layout tool that the flow's hooks source by name
 LAYOUT_SETTINGS = $(PROJECT_DIR)/tools/layout_settings.tcl
+ROUTED_REPAIR = $(PROJECT_DIR)/tools/routed_repair.tcl
