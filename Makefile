@@ -233,7 +233,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP)/orfs -f $(FLOW_HOME)/Makefile 
            DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk PROJECT_DIR=$(PROJECT_DIR) \
            OUTLINE=$(abspath $(TOP)/outline.mk) LANE_VIEWS=$(abspath $(LANE_VIEWS)) LANE_GDS=$(abspath $(LANE_FINAL)/lmh_lane.gds) \
            OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
-           TOOL_SETTINGS_TCL=$(LAYOUT_SETTINGS)
+           TOOL_SETTINGS_TCL=$(LAYOUT_SETTINGS) TOOL_ROUTED_REPAIR_TCL=$(ROUTED_REPAIR)
 
 $(TOP)/synth/files.f: $(TOP_DESIGN) FORCE
 	@mkdir -p $(@D)
@@ -263,7 +263,7 @@ $(TOP)/stamps/floorplan: $(TOP)/outline.mk FORCE
 	$(PYTHON) scripts/stamp.py $@ $(TOP)/outline.mk $(TOP_SDC) flow/top/config.mk flow/top/pins.tcl flow/top/macros.tcl \
 	  flow/top/pdn.tcl flow/scan/swap.tcl flow/check_grid.tcl $(LANE_VIEWS)/lmh_lane.lef $(LANE_VIEWS)/lmh_lane_SS.lib -- $(TOP_DONT_USE)
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/synth/lmh_top.v $(TOP)/stamps/floorplan
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/synth/lmh_top.v $(TOP)/stamps/floorplan $(LANE_VIEWS)/lmh_lane_FF.lib $(LANE_VIEWS)/lmh_lane_TT.lib
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP)/synth/lmh_top.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -314,7 +314,8 @@ top-route: $(TOP_RESULTS)/5_route.odb
 
 # Final database, with its extracted parasitics and timing at both corners
 $(TOP)/stamps/final: FORCE
-	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/final_post.tcl flow/top/slack.tcl flow/top/modes.tcl
+	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/eco.tcl flow/top/final_post.tcl flow/top/slack.tcl flow/top/modes.tcl \
+	  $(ROUTED_REPAIR)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP)/stamps/final
 	$(TOP_ORFS) do-finish

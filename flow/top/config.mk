@@ -68,4 +68,5 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 # measured by sign-off from the bumps.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/top/eco.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/top/final_post.tcl

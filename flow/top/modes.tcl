@@ -1,6 +1,8 @@
 # The three sign-off modes of the top, each at SS and FF, so that repair sees the shift and lanes-off
 # paths too. The functional mode stays the mode of commands and of the SDC that each stage writes.
 
+if {"shift_slow" in [lmap scene [get_scenes] { get_name $scene }]} return
+
 set ::clock_tree_built 1
 set constraints [file join $::env(PROJECT_DIR) constraints]
 read_sdc -mode func $constraints/lmh_top_func.sdc
