@@ -138,9 +138,12 @@ foreach entry $::env(SCAN_CHAINS) {
 
     # The flop nearest the scan output pin goes last, so that the chain's output wire is short in the
     # functional modes too, where it is timed against half a period. Synchronizer stages keep their place.
+    # Where the chain output is a port of the design in every mode (SCAN_END_RESET), the last flop is one
+    # with a synchronous reset, so that the port is known from reset on.
     set last {}
     foreach inst $order {
       if {[dict exists $next_stage $inst] || $inst in $second_stages} continue
+      if {[info exists ::env(SCAN_END_RESET)] && ![string match {*$_SDFF*} [$inst getName]]} continue
       lassign [$inst getLocation] x y
       set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$last eq "" || $reach < [lindex $last 0]} { set last [list $reach $inst] }

@@ -31,6 +31,7 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/check_grid.tcl
 # Placement: the top's own chains, four on the core clock and one on the fabric clock
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan/stitch.tcl
 export SCAN_CHAINS = core_clk:32-35 fabric_clk:36
+export SCAN_END_RESET = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/top/optimize.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
