@@ -160,7 +160,7 @@ module power_cycle_tb;
              core_cycle, unknown_reports, rail_falls);
     $display("power-cycle-sim: scan_out had an unknown bit in %0d core-clock samples, on the ports %b (%s)",
              scan_unknown_samples, scan_unknown_ports,
-             "not checked on the top's chains, nor on the lanes' outside the clamped windows");
+             "the lanes' are checked only while the clamps hold them");
     if (errors != 0) begin
       $error("power-cycle-sim: FAIL, %0d errors (%s)", errors, why);
     end else begin
@@ -211,6 +211,11 @@ module power_cycle_tb;
       end else if (clamps_closed && scan_out[LANE_SCAN_PORTS-1:0] !== '0) begin
         fail($sformatf("scan_out[%0d:0] %b, not 0, while the clamps must hold the lanes", LANE_SCAN_PORTS - 1,
                        scan_out[LANE_SCAN_PORTS-1:0]));
+      end
+      if ($isunknown(scan_out[SCAN_PORTS-1:LANE_SCAN_PORTS])) begin
+        unknown_reports++;
+        fail($sformatf("unknown output: the top's own scan_out[%0d:%0d] %b", SCAN_PORTS - 1, LANE_SCAN_PORTS,
+                       scan_out[SCAN_PORTS-1:LANE_SCAN_PORTS]));
       end
       if ($isunknown(scan_out)) begin
         scan_unknown_samples++;
