@@ -19,7 +19,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 .PHONY: all test test-scripts signoff-design lane-synth lane-floorplan lane-place lane-check lane-equiv \
         lane-early lane-image lane-views lane-congestion lane-cts lane-grt lane-route lane-final lane-gds lane-final-check \
         lane-columns lane-ir-estimate test-clock-check lane-signoff top-synth top-floorplan top-place top-early top-image \
-        top-congestion top-bumps top-cts top-grt top-route top-final top-gds top-signoff handoff signoff clean-lane clean-top FORCE
+        top-check upf-check ir-maps top-image-routed top-congestion top-bumps top-cts top-grt top-route top-final top-gds top-signoff handoff signoff clean-lane clean-top FORCE
 all: lane-place top-place
 
 # Lane partition
@@ -364,6 +364,12 @@ top-image: $(TOP_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/3_place.def IMAGE=$(TOP)/lmh_top_placed.png RESOLUTION=0.5 \
 	  EXTRA_LEFS=$(LANE_VIEWS)/lmh_lane.lef PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/image.tcl
 
+# The routed top's west end: the loader, lane 0 and the start of the band
+top-image-routed: $(TOP_FINAL)/lmh_top.def
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(TOP)/lmh_top_west_routed.png RESOLUTION=0.4 AREA="0 0 440 150" \
+	  HIDE_LAYERS="M8 M9 V7 V8" \
+	  EXTRA_LEFS=$(LANE_VIEWS)/lmh_lane.lef PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/image.tcl
+
 # Flat timing of the top with its eight lanes, on the final netlists and parasitics of both levels. Each
 # mode is timed at SS and FF in a session of its own, and any setup or hold miss or missing report fails.
 .PHONY: flat-timing test-flat-timing
@@ -416,6 +422,7 @@ test: test-scripts signoff-design lane-place lane-check lane-equiv lane-early te
 
 test-scripts:
 	$(PYTHON) scripts/test_check_floorplan.py
+	$(PYTHON) scripts/test_check_top.py
 
 # Mutant runs are many short simulations: they take more cores than the layout stages
 SIGNOFF_JOBS ?= 12
@@ -457,6 +464,33 @@ scan-sim:
 	for broken in chain request clamp; do \
 	  $(PYTHON) scripts/scan_sim.py $(SIM_PLATFORM) $(SCAN_NETLISTS) --out $(SIM_CHECKS)/scan --broken $$broken || exit 1; \
 	done
+
+# The top's channels, SLVT share and clamp structure on its final layout
+KIT_LEFS = $(addprefix --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
+
+top-check: $(TOP_FINAL)/lmh_top.def
+	$(PYTHON) scripts/check_top.py --def $(TOP_FINAL)/lmh_top.def --netlist $(TOP_FINAL)/lmh_top.v $(KIT_LEFS) \
+	  --lef $(LANE_VIEWS)/lmh_lane.lef
+
+# The UPF read against the top's final netlist; a copy that names a ninth lane must fail
+UPF_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) LANE_LEF=$(LANE_VIEWS)/lmh_lane.lef LANE_LIB=$(LANE_VIEWS)/lmh_lane_SS.lib \
+            NETLIST=$(TOP_FINAL)/lmh_top.v openroad -no_init -exit scripts/check_upf.tcl
+
+upf-check: $(TOP_FINAL)/lmh_top.def
+	@mkdir -p $(TOP)/upf
+	UPF=power/lmh_top.upf $(UPF_CHECK) > $(TOP)/upf/check.log 2>&1 || { tail -5 $(TOP)/upf/check.log; exit 1; }
+	@tail -1 $(TOP)/upf/check.log
+	sed 's/u_lane7/u_lane8/g' power/lmh_top.upf > $(TOP)/upf/broken.upf
+	! UPF=$(TOP)/upf/broken.upf $(UPF_CHECK) > $(TOP)/upf/broken.log 2>&1
+	@grep -m1 ERROR $(TOP)/upf/broken.log; echo "upf-check on the broken copy: failed as it must"
+
+# IR maps of each level's rails from its sign-off run
+IR_MAPS = $(BUILD)/ir_maps
+
+ir-maps:
+	$(PYTHON) scripts/ir_map.py --run $(LANE_SIGNOFF_OUT) --net VDD --volts 0.7 --out $(IR_MAPS)
+	$(PYTHON) scripts/ir_map.py --run $(TOP_SIGNOFF_OUT) --net VDD --volts 0.7 --out $(IR_MAPS)
+	$(PYTHON) scripts/ir_map.py --run $(TOP_SIGNOFF_OUT) --net VDD_LANE --volts 0.7 --out $(IR_MAPS)
 
 # Hand-off views: the lane's abstract, timing views, netlist and parasitics, and the routed top
 HANDOFF = $(BUILD)/handoff

@@ -10,8 +10,11 @@ if {[info exists ::env(EXTRA_LEFS)]} {
 read_def $::env(DEF)
 
 # Cells and pins show better without the supply straps and rails over them
+set hidden {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(HIDE_LAYERS)]} { set hidden $::env(HIDE_LAYERS) }
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
+if {[info exists ::env(AREA)]} { lappend options -area $::env(AREA) }
 save_image -resolution $::env(RESOLUTION) {*}$options $::env(IMAGE)

@@ -84,6 +84,15 @@ workload = "test=workload"
 from_ns = "compute_start_ns"
 to_ns = "compute_end_ns"
 
+# Power-good reaches the lane-output clamps, and the registers behind them, only through the scan-mode
+# leg of the clamp select
+[[crossing]]
+scheme = "other"
+from = ["pwr_lane_good"]
+to = ["u_result_unit.input_data", "u_result_unit.input_first", "u_result_unit.input_valid",
+      "u_weight_spine.final_stage", "u_weight_spine.nonfinite_stage"]
+reason = "in functional mode scan_mode is 0 and the clamps follow the clamp register, whose power-good input passes the spine's synchronizers; the raw pin drives the clamps only in scan mode"
+
 # Asynchronous inputs that the specification names
 [[crossing]]
 scheme = "synchroniser"
