@@ -164,7 +164,8 @@ LEF shows as pins. It is used only inside ``lmh_top``.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds every view from a clean checkout and collects them
+in ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -173,22 +174,26 @@ The Makefile builds every view from a clean checkout.
    * - View
      - Contents
    * - GDS
-     - The routed top with the eight lanes merged in
+     - The routed top with the eight lanes merged in, and the lane's own
+   * - DEF
+     - The routed top
    * - LEF
-     - The lane's abstract, and the top's abstract for the chip
+     - The lane's abstract
    * - Liberty
-     - The lane's timing model and the top's, at the slow and fast corners
+     - The lane's timing model at SS, TT and FF, each written in a session
+       of its own from constraints without a driving cell
    * - Netlist
      - The final netlists of the lane and the top
    * - SPEF
-     - Parasitics of both levels
+     - Parasitics of both levels from the flow's extraction
    * - SDC
      - The top's constraints for ``func``, ``shift`` and ``lanes_off``, and
-       the lane's for ``func`` and ``shift``
+       the lane's for ``func``
    * - UPF
      - The power intent above
    * - IR maps
-     - Static drop of ``VDD`` and ``VDD_LANE`` at peak power
+     - Static drop of ``VDD`` and ``VDD_LANE`` at the top and of the lane's
+       ``VDD``, drawn from the sign-off runs by ``make ir-maps``
 
 A four-state simulation of a power cycle on the final netlists goes with
 the views. It shows the lanes corrupted while off, no top output unknown,

@@ -43,11 +43,29 @@ top clock tree 6         clock tree      -20.2     -161.3     +10.0     n/a     
 top clock tree 7         clock tree      -45.9     -48.2      +4.7      n/a       n/a      155,167     `Top route record`_
 top global route 1       global route    +0.2      0          -6.1      0         n/a      156,045     `Top route record`_
 top route 1              detailed route  -17.3     -1,638     +8.7      0         0        156,045     `Top route record`_
+lane route 4             detailed route  +13.9     0          +4.2      0         0        10,638      `Lane sign-off record 3`_
+lane sign-off 6          SIGNOFF PASS    +20.7     0          +4.9      0         0        18,848 die  `Lane sign-off record 3`_
+lane sign-off 7          SIGNOFF PASS    +20.7     0          +4.9      0         0        18,848 die  `Lane sign-off record 3`_
+top placement 14         placement       +32.4     0          +5.1      n/a       not run  154,892     `Top route record 2`_
+top clock tree 8         clock tree      -45.2     -330.9     +10.1     n/a       n/a      155,223     `Top route record 2`_
+top global route 2       global route    0.0       0          -10.0     0         n/a      155,297     `Top route record 2`_
+top route 2              detailed route  -1.3      -1.3       +5.1      0         0        155,297     `Top route record 2`_
+top sign-off 1           stopped         -4.9      -18.9      -7.1      0         not run  155,297     `Top route record 2`_
+top route 2, ECO 1       ECO             +8.5      0          +13.6     0         0        155,327     `Top route record 2`_
+top sign-off 2           stopped         -2.6      -14.3      +15.9     0         0        155,327     `Top sign-off record`_
+top route 3, ECO 1       slack run       +5.8      0          +14.1     0         not run  155,445     `Top sign-off record`_
+top route 4              global route    -134.8    -15,176.9  +1.0      0         n/a      n/a         `Top sign-off record`_
 =======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
 
 Clock-tree and global-route rows at the top give the flow's own timing on estimated parasitics, with
 the hold figure at FF. The DRC count of top route 1 is the router's alone, since the rule deck was not
 run.
+
+Rows from lane route 4 on were made after the machine was replaced, from the committed files. Lane
+route 4 and sign-off 6 ran on commit ``903d65e``, lane sign-off 7 on ``677258f`` (the frozen RTL, same
+layout); top placement 14 to top route 2 and top sign-off 1 on ``903d65e``; top route 2, ECO 1 and top
+sign-off 2 on ``b148e55``; top route 3 on ``c5805fd`` with the ECO margin of ``159e3f6``; top route 4 was tried on the working tree after ``c5805fd`` and not kept. The top's hold figure from its clock tree on is at FF, in
+every mode.
 
 Commits. Runs made while a part was being written ran on the working tree just before the commit
 that landed it: lane synthesis and placement 1 before ``c6199af`` (RTL of ``a16a6c1`` and ``c06792d``),
@@ -66,3 +84,6 @@ count as macros.
 .. _Top route record: top-route-1.rst
 .. _Lane width record: lane-width.rst
 .. _Lane sign-off record: lane-signoff-2.rst
+.. _Lane sign-off record 3: lane-signoff-3.rst
+.. _Top route record 2: top-route-2.rst
+.. _Top sign-off record: top-signoff-2.rst

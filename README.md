@@ -9,38 +9,42 @@ externally switched rail.
 
 ![The lane after placement](runs/lmh_lane_placed.png)
 
-**Status.** The engine is not signed off as a whole. The lane (`lmh_lane`) is routed, streamed to
-GDS and gives SIGNOFF PASS in its own full sign-off run (`runs/lane-signoff-2.rst`). The top
-(`lmh_top`) with its eight lanes is placed, has its clock tree and is routed with no overflow and no
-router violations, but misses setup at SS by 17 ps on the hidden-state inputs and has hold and setup
-misses in the shift and `lanes_off` modes that its flow does not yet repair (`runs/top-route-1.rst`);
-its GDS, deck checks, IR and full sign-off run have not been made. The lane width `LANE_WEIGHTS` is 4,
-the width whose cell count came nearest the specification's estimate (`runs/lane-width.rst`). The RTL is
-not frozen. Figures below come from the runs named in `runs/README.rst`: the lane's sign-off run 5 on
-the design of commit `9522bee`, the top's route 1 on commit `18704f2` (the top's constraints changed
-after it, in `3626ea9`). Known misses are listed in `signoff/pending`.
+**Status.** The engine is not signed off as a whole. The RTL is frozen at commit `677258f`. The lane
+(`lmh_lane`) gives SIGNOFF PASS in its own full sign-off run on that RTL (`runs/lane-signoff-3.rst`). The
+top (`lmh_top`) with its eight lanes is routed, streamed to GDS and repaired by an ECO stage after
+routing. Its first whole sign-off run (top sign-off 2, on top route 2) missed setup by 2.6 ps on the
+hidden-state inputs and was stopped before its IR check; the layout that the committed flow builds
+(top route 3) then met every slack item in a sign-off run of slack and electrical checks, but has four
+slews over the limit and no port buffers on the lanes' scan outputs (`runs/top-signoff-2.rst`). Flat
+timing of the top with all eight lanes misses setup at SS on the hidden-state inputs, whose budget
+counts from a mean clock arrival that moves when the lanes' registers are counted
+(`runs/top-route-2.rst`). The lane width `LANE_WEIGHTS` is 4, the width whose cell count came nearest the
+specification's estimate (`runs/lane-width.rst`). Figures below come from the runs named in
+`runs/README.rst`, each with its commit. Every known miss is listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, core clock 833 ps | slack >= 0 | lane +18.8 ps; top -17.3 ps (routed, func) | lane sign-off 5; top route 1 |
-| Hold at SS and FF | slack >= 0 | lane +4.7 ps (FF); top +8.7 ps (func, FF), shift misses by 78 ps | lane sign-off 5; top route 1 |
-| Shift mode (10 ns) | slack >= 0 | lane +6.73 ns setup, +4.7 ps hold | lane sign-off 5 |
-| SLVT share | at most 32% of cells | lane 2.3% (routed), top 9.8% (placed) | lane route 3; top placement 12 |
-| Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.38% at peak; top not run | lane sign-off 5 |
-| Lane utilization at RTL freeze | 53% | 53.0% at synthesis, 58.5% routed; RTL not frozen | lane synthesis 2 |
-| Channels between lanes | at most 12 um | 10 um | top placement 12 |
+| Setup at SS, core clock 833 ps | slack >= 0 | lane +20.7 ps; top -2.6 ps on 22 hidden-state inputs (route 2), +5.8 ps (route 3) | lane sign-off 7; top sign-off 2; route 3 slack run |
+| Hold at SS and FF | slack >= 0 | lane +4.9 ps (FF); top +15.9 ps (FF) | lane sign-off 7; top sign-off 2 |
+| Shift mode (10 ns) | slack >= 0 | lane +6.73 ns setup; top +617 ps setup, hold met | lane sign-off 7; top sign-off 2 |
+| Flat timing, top with eight lanes | slack >= 0 | func SS -16.0 ps (hidden-state inputs), every other mode and corner met | flat timing of top route 3 |
+| SLVT share | at most 32% of cells | lane 2.7%, top 13.5% | lane route 4; top route 3 |
+| Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.42% at peak; top not reached | lane sign-off 7 |
+| Lane utilization at RTL freeze | 53% | 53.0% at synthesis, 58.4% routed | lane sign-off 7 |
+| Channels between lanes | at most 12 um | 9.97 to 10.01 um | top route 3 |
 | Hidden-state chain latency | at most 3 cycles | 2 | lane testbench, latency |
 | Merge latency, by slot | at most 4 cycles | 4 | lane testbench, latency |
 | Weight rate, sustained step | at least 99% of 8 x W | 100% | top testbench, workload |
-| Lane power, sustained compute | (input to IR) | 51.5 mW, 33.9 mW of it in the SRAMs | lane sign-off 5 |
-| Lane cells (estimate) | about 25,000 | 28,807 at synthesis, 33,461 routed | lane synthesis 2; lane route 3 |
-| Top cells (estimate) | about 16,000 | 20,038 at synthesis, 27,094 placed, 37,606 routed | top placement 12; top route 1 |
-| Cells placed in all | about 216,000 | about 305,000 routed (8 x 33,461 + 37,606) | as above |
+| Lane power, sustained compute | (input to IR) | 51.5 mW, 33.9 mW of it in the SRAMs | lane sign-off 7 |
+| Lane cells (estimate) | about 25,000 | 28,802 at synthesis, 33,523 routed | lane sign-off 7 |
+| Top cells (estimate) | about 16,000 | 20,038 at synthesis, 31,870 routed | top route 3 |
+| Cells placed in all | about 216,000 | 300,054 routed (8 x 33,523 + 31,870) | as above |
 
 The top's timing rests on the lane's Liberty written from the routed lane, and every SRAM figure on
-the kit's typical-only SRAM Liberty, so those figures are estimates.
+the kit's typical-only SRAM Liberty, so those figures are estimates. The IR figures include the SRAM
+Liberty's own clock power on top of the specification's SRAM power, so they are conservative.
 
 ## Layout of the repository
 
@@ -69,6 +73,11 @@ machine's `signoff` command, which is the project's sign-off and is a tool the p
 each level are separate make targets (`lane-synth`, `lane-place`, `top-place` and so on) that restart
 from their saved databases. `build/` is a work folder and is never committed.
 
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on the lane
+and then on the top, and runs every check of our own below; it takes several hours, mostly in the top's
+sign-off run, and its failures are the next work. `make handoff` collects the hand-off views (GDS, LEF,
+Liberty, netlists, SPEF, SDC and UPF) in `build/handoff/`.
+
 ## Checks of our own
 
 The sign-off command judges each level. What it does not measure is checked by short scripts of the
@@ -79,8 +88,10 @@ project, each seen to fail on a bad input:
 | Floorplan and scan targets of the placed lane (utilization, keep-outs, pin sides, macro orientation, chains, routing layers, SLVT share) | `make lane-check` |
 | Clock insertion and skew, SRAMs clocked no later than their drivers | `make test-clock-check`, `scripts/clock_tree.tcl` |
 | No top control output unknown after reset, in four states | `make reset-sim` |
-| Scan shift through every chain, `pwr_lane_req` held high, clamps closed on unpowered lanes | `make scan-sim` |
+| Scan shift through every chain of the final netlists, `pwr_lane_req` held high, clamps closed on unpowered lanes | `make scan-sim` |
+| Flat timing of the top with its eight lanes, every mode at SS and FF | `make flat-timing`, `make test-flat-timing` |
+| Four-state power cycle on the final netlists: lanes corrupted while off, no top output unknown, the next step at H = 256 matching the model | `make power-cycle-sim` |
+| Channels between lanes, the top's SLVT share, and the clamp structure (one clamp gate on every lane output that reaches the top, driven by the clamp enable, in the top's rows) | `make top-check` |
+| The UPF against the top's netlist | `make upf-check` |
+| IR maps of `VDD` and `VDD_LANE` from the sign-off run's reports | `make ir-maps` |
 | Reference model against float64 | `python3 -m unittest discover -s model/tests -t model` |
-
-Not written yet: flat timing of the top with all eight lanes, the four-state power-cycle simulation on
-the final netlists, the UPF and the IR maps of both rails.
