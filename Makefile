@@ -488,9 +488,12 @@ upf-check: $(TOP_FINAL)/lmh_top.def
 IR_MAPS = $(BUILD)/ir_maps
 
 ir-maps:
-	$(PYTHON) scripts/ir_map.py --run $(LANE_SIGNOFF_OUT) --net VDD --volts 0.7 --out $(IR_MAPS)
-	$(PYTHON) scripts/ir_map.py --run $(TOP_SIGNOFF_OUT) --net VDD --volts 0.7 --out $(IR_MAPS)
-	$(PYTHON) scripts/ir_map.py --run $(TOP_SIGNOFF_OUT) --net VDD_LANE --volts 0.7 --out $(IR_MAPS)
+	$(PYTHON) scripts/ir_map.py --run $(LANE_SIGNOFF_OUT) --net VDD --volts 0.7 --out $(IR_MAPS) \
+	  --def $(LANE_FINAL)/lmh_lane.def --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+	for net in VDD VDD_LANE; do \
+	  $(PYTHON) scripts/ir_map.py --run $(TOP_SIGNOFF_OUT) --net $$net --volts 0.7 --out $(IR_MAPS) \
+	    --def $(TOP_FINAL)/lmh_top.def --lef $(LANE_VIEWS)/lmh_lane.lef || exit 1; \
+	done
 
 # Hand-off views: the lane's abstract, timing views, netlist and parasitics, and the routed top
 HANDOFF = $(BUILD)/handoff

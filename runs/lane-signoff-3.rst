@@ -28,6 +28,11 @@ Coverage, lines/branches   99.1% / 99.5%   99.2% / 99.5%
 Mutants, all/control       28/30, 18/20    28/30, 18/20
 =========================  ==============  ==============
 
+.. image:: ir_lmh_lane_VDD.png
+
+The lane's static drop on ``VDD`` in run 7, drawn by ``make ir-maps`` from the run's own report
+(worst 2.77 mV at a clock buffer; the run itself gives 2.95 mV, 0.42%, over the whole grid).
+
 Outline at RTL freeze
 ---------------------
 
