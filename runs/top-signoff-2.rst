@@ -98,5 +98,7 @@ What was not checked
 
 Route 3 has had no whole sign-off run: rule deck, LVS, IR, power, gate-level simulation and the rest
 were run only on route 2, and the top's static IR was not reached in any run, so there are no IR
-maps of ``VDD`` and ``VDD_LANE`` yet. The IR figures rest on the lane's power from its own run and the kit's
+maps of ``VDD`` and ``VDD_LANE`` yet. The power-cycle simulation checks the lanes' 32 scan outputs only
+while the clamps hold them; with the lanes powered and the clamps open they are sampled but not
+required to be known. The IR figures rest on the lane's power from its own run and the kit's
 typical-only SRAM Liberty, and are estimates.
