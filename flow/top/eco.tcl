@@ -11,6 +11,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[string match FILLER* $master] && $master ni $fillers} { lappend fillers $master }
 }
 remove_fillers
+
+# The repair keeps slews 20 ps under the cells' 320 ps limit in every mode: sign-off's extraction read
+# four pins 13 ps over it after route 3's ECO, which the flow's extraction had put under the limit.
+foreach mode {func shift lanes_off} {
+  set_mode $mode
+  set_max_transition 300 [current_design]
+}
+set_mode func
 source $::env(TOOL_ROUTED_REPAIR_TCL)
 
 filler_placement $fillers
