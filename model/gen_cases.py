@@ -10,6 +10,7 @@ import argparse
 import math
 import os
 import sys
+from collections import namedtuple
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -799,6 +800,196 @@ def case_lane_spread():
     return lane_files(index, size, rows, hidden, weights, scales, incoming, outgoing)
 
 
+# Near ties around the eighth best. Head h sees block h alone, where elements 0 to 22 meet 1.0 and
+# elements 23 to 31 meet 2^-9. A block sum of 24 bits is then the logit's significand, so one unit of
+# weight on a fine element moves the logit by one unit in the last place.
+
+MARGIN_COARSE = range(0, 23)
+MARGIN_FINE = range(23, 31)
+MARGIN_LAST = 31
+
+# end_bits: low ten bits of the eighth best before the last two insertions
+MarginHead = namedtuple("MarginHead", "hidden_sign weight_sign scale end_bits far mid")
+MARGIN_HEADS = (
+    MarginHead(0, 0, 125, 0x1FF, 150, 200),
+    MarginHead(1, 0, 121, 0x102, 400, 300),
+    MarginHead(0, 0, 131, 0x07E, 30, 90),
+    MarginHead(0, 1, 127, 0x081, 300, 500),
+)
+
+# Offers after the fill, as order-value steps from the eighth best of the moment
+MARGIN_FILL_PROBES = [0, -1, 1]
+MARGIN_CHAIN = [0, -1, 2, -3, 0, 1, "far", "mid", 0, -1, 1]
+MARGIN_END = [1, 1, 0, -1, -2]
+
+
+def margin_block(magnitude, sign):
+    """Weights of one block whose sum with the margin hidden state is magnitude, last element 8."""
+    rest = magnitude - 8
+    coarse = e4m3_terms(rest // 512)
+    fine = e4m3_terms(rest % 512)
+    assert len(coarse) <= len(MARGIN_COARSE) and len(fine) <= len(MARGIN_FINE)
+    block = [0] * engine.BLOCK
+    for element, byte in zip(MARGIN_COARSE, coarse):
+        block[element] = byte
+    for element, byte in zip(MARGIN_FINE, fine):
+        block[element] = byte
+    block[MARGIN_LAST] = 8
+    return [byte | sign << 7 if byte else 0 for byte in block]
+
+
+def order_bits(order):
+    """FP32 pattern of an order value."""
+    return order if order >= 0 else 0x80000000 | -order
+
+
+def margin_plan(source, head):
+    """Order values of the head's offers in row order, and each offer's step from the eighth best."""
+    negative = head.hidden_sign ^ head.weight_sign
+    chain = [{"far": -head.far, "mid": head.mid}.get(step, step) for step in MARGIN_CHAIN]
+    climb = sum(step for step in chain if step > 0)
+    start_bits = head.end_bits + climb if negative else head.end_bits - climb
+    assert 0 <= start_bits < 1024
+
+    # Fill with distinct high bits, best first, the sixth ending in start_bits
+    highs = set()
+    while len(highs) < engine.LIST_SIZE:
+        highs.add(source.between(1, 8190))
+    fill = []
+    for rank, high in enumerate(sorted(highs, reverse=not negative)):
+        low = start_bits if rank == 5 else source.between(16, 1000)
+        magnitude = (head.scale + 5) << 23 | high << 10 | low
+        fill.append(-magnitude if negative else magnitude)
+    order = list(range(engine.LIST_SIZE))
+    for position in range(len(order) - 1, 0, -1):
+        other = source.below(position + 1)
+        order[position], order[other] = order[other], order[position]
+    plan = [fill[rank] for rank in order]
+    steps = [None] * engine.LIST_SIZE
+
+    # Around the first eighth best, then a tie with the third and a step above the fifth, which
+    # leave the sixth as the eighth best
+    plan += [fill[7] + step for step in MARGIN_FILL_PROBES]
+    steps += MARGIN_FILL_PROBES
+    plan += [fill[2], fill[4] + 1]
+    steps += [None, None]
+
+    eighth = fill[5]
+    for step in chain + MARGIN_END:
+        plan.append(eighth + step)
+        steps.append(step)
+        if step > 0:
+            eighth += step
+    return plan, steps
+
+
+def stored_eighth_lists(lane, mutate):
+    """Lists of a candidate unit whose stored eighth-best logit reads as mutate(logit).
+
+    An accepted candidate takes the eighth's slot and is ranked among the other seven.
+    """
+    lists = []
+    for head in range(engine.HEADS):
+        current = []
+        for row, logits in enumerate(lane.logits):
+            logit, finite = logits[head]
+            if not finite:
+                continue
+            entry = engine.Entry(lane.index * engine.LANE_ROWS + row, logit)
+            if len(current) == engine.LIST_SIZE:
+                stored = engine.Entry(current[-1].row, mutate(current[-1].logit))
+                if not engine.ranks_before(entry, stored):
+                    continue
+                current = current[:-1]
+            current = engine.best_entries(current + [entry])
+        lists.append(current)
+    return lists
+
+
+def case_lane_margin():
+    source = Source(0x1A4E3A26)
+    size, index = 256, 5
+    base = index * engine.LANE_ROWS
+
+    hidden = [[0] * size for _ in range(engine.HEADS)]
+    for number, head in enumerate(MARGIN_HEADS):
+        for element in range(engine.BLOCK):
+            value = 0x38 if element in MARGIN_COARSE else 0x01
+            hidden[number][engine.BLOCK * number + element] = value | head.hidden_sign << 7
+    plans, steps = zip(*(margin_plan(source, head) for head in MARGIN_HEADS))
+    rows = len(plans[0])
+
+    # An offer a few units from the eighth best copies the eighth's block and changes only its last
+    # element
+    weights = []
+    scales = []
+    lists = [[] for _ in range(engine.HEADS)]
+    for row in range(rows):
+        weight_row = [0] * (engine.HEADS * engine.BLOCK)
+        weight_row += [random_e4m3(source, 2, 6) for _ in range(size - engine.HEADS * engine.BLOCK)]
+        scales.append([head.scale for head in MARGIN_HEADS]
+                      + [source.between(118, 130) for _ in range(size // engine.BLOCK - engine.HEADS)])
+        for number, head in enumerate(MARGIN_HEADS):
+            bits = order_bits(plans[number][row])
+            block = margin_block(1 << 23 | bits & 0x7FFFFF, head.weight_sign)
+            if len(lists[number]) == engine.LIST_SIZE:
+                eighth = lists[number][-1]
+                copied = weights[eighth.row - base][engine.BLOCK * number:engine.BLOCK * (number + 1)]
+                units = (copied[MARGIN_LAST] & 0x7F) + (bits & 0x7FFFFF) - (eighth.logit & 0x7FFFFF)
+                if 0 <= units <= 15:
+                    block = list(copied)
+                    block[MARGIN_LAST] = units | head.weight_sign << 7 if units else 0
+            weight_row[engine.BLOCK * number:engine.BLOCK * (number + 1)] = block
+            lists[number] = engine.best_entries(lists[number] + [engine.Entry(base + row, bits)])
+        weights.append(weight_row)
+
+    lane = engine.run_lane(index, hidden, weights, scales)
+    assert not lane.nonfinite
+    assert lists == lane.lists
+
+    # Every offer lies at its planned step from the eighth best and differs from it in bits 0 to 9 alone
+    for number in range(engine.HEADS):
+        current = []
+        for row, logits in enumerate(lane.logits):
+            logit, finite = logits[number]
+            assert finite and logit == order_bits(plans[number][row])
+            if steps[number][row] is not None:
+                eighth = current[-1].logit
+                assert fp.order_value(logit) - fp.order_value(eighth) == steps[number][row]
+                assert (logit ^ eighth) >> 10 == 0
+            current = engine.best_entries(current + [engine.Entry(base + row, logit)])
+    assert [current[-1].logit & 0x3FF for current in lane.lists] == [0x201, 0x100, 0x080, 0x07F]
+
+    # Incoming heads whose best entry is one unit below the lane's own eighth best
+    incoming = []
+    for current in lane.lists:
+        rows_taken = set()
+        while len(rows_taken) < engine.LIST_SIZE:
+            rows_taken.add(source.below(base))
+        logit = order_bits(fp.order_value(current[-1].logit) - 1)
+        entries = []
+        for row in sorted(rows_taken):
+            entries.append(engine.Entry(row, logit))
+            logit = fp.sub(logit, fp.from_float(0.25 + source.below(1000) / 500))
+        entries = engine.best_entries(entries)
+        s = fp.from_float(1.0 + source.below(2000) / 100)
+        incoming += [entries[0].logit] + [engine.entry_word(entry) for entry in entries] + [s]
+    outgoing = engine.merge_frame(incoming, lane)
+    assert all(word >> 32 & 0x1FFF >= base for word in outgoing if word >> 45)
+
+    # Bit 9, 8 or 7 of the stored eighth best stuck at 1 changes the frame. Head 1 ends on eighth
+    # bests with bit 8 set, so only bits 9 and 7 show there.
+    for bit, heads in ((9, (0, 1, 2, 3)), (8, (0, 2, 3)), (7, (0, 1, 2, 3))):
+        stuck = stored_eighth_lists(lane, lambda logit: logit | 1 << bit)
+        for number in heads:
+            faulty = engine.LaneResult(index)
+            faulty.lse = lane.lse
+            faulty.lists = list(lane.lists)
+            faulty.lists[number] = stuck[number]
+            assert engine.merge_frame(incoming, faulty) != outgoing
+    return lane_files(index, size, rows, hidden, weights, scales, incoming, outgoing)
+
+
 CASE_BUILDERS = [
     ("basic", case_basic),
     ("wl", case_wl),
@@ -822,6 +1013,7 @@ CASE_BUILDERS = [
     ("lane_tiny", case_lane_tiny),
     ("lane_nonfinite", case_lane_nonfinite),
     ("lane_spread", case_lane_spread),
+    ("lane_margin", case_lane_margin),
     ("lane_long", case_lane_long),
 ]
 

@@ -629,6 +629,7 @@ module lmh_lane_tb;
       gaps = 1'b0;
       run_case("lane_tiny");
       run_case("lane_spread");
+      run_case("lane_margin");
       run_case("lane_long");
       merge_at_once = 1'b0;
       run_case("lane_basic");

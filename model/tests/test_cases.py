@@ -127,7 +127,7 @@ class StepFilesTest(unittest.TestCase):
                 incoming = read_hex(path + "mg_in", 12)
                 self.assertEqual(engine.merge_frame(incoming, lane), read_hex(path + "mg_out", 12))
                 checked += 1
-        self.assertEqual(checked, 8)
+        self.assertEqual(checked, 9)
 
 
 if __name__ == "__main__":
