@@ -75,7 +75,9 @@ write_def $::env(DEF)
 set physical_only {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
-    if {![$master isBlock] && [sta::find_liberty_cell [$master getName]] eq ""} { lappend physical_only [$master getName] }
+    if {[regexp {^(COVER.*|RING|PAD_SPACER|CORE_(FEEDTHROUGH|SPACER|ANTENNACELL|WELLTAP)|ENDCAP.*)$} [$master getType]]} {
+      lappend physical_only [$master getName]
+    }
   }
 }
 write_verilog $::env(NETLIST) -remove_cells $physical_only
