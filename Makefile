@@ -229,8 +229,6 @@ TOP_DESIGN ?= designs/lmh_top.json
 TOP_SIGNOFF ?= signoff/lmh_top.toml
 TOP_SDC = constraints/lmh_top_func.sdc
 TOP_RESULTS = $(TOP)/orfs/results/asap7/lmh_top/base
-TOP_REPORTS = $(TOP)/orfs/reports/asap7/lmh_top/base
-TOP_LOGS = $(TOP)/orfs/logs/asap7/lmh_top/base
 TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP)/orfs -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk PROJECT_DIR=$(PROJECT_DIR) \
            OUTLINE=$(abspath $(TOP)/outline.mk) LANE_VIEWS=$(abspath $(LANE_VIEWS)) LANE_GDS=$(abspath $(LANE_FINAL)/lmh_lane.gds) \
@@ -317,16 +315,11 @@ top-route: $(TOP_RESULTS)/5_route.odb
 # Final database, with its extracted parasitics and timing at both corners
 $(TOP)/stamps/final: FORCE
 	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/eco.tcl flow/top/final_post.tcl flow/top/slack.tcl flow/top/modes.tcl \
-	  flow/top/eco_fast.tcl $(ROUTED_REPAIR) $(HOLD_REPAIR)
+	  $(ROUTED_REPAIR)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP)/stamps/final
 	$(TOP_ORFS) do-finish
-	PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) LANE_LIB=$(abspath $(LANE_VIEWS))/lmh_lane_FF.lib \
-	  ODB=$@ DEF=$(TOP_RESULTS)/6_final.def NETLIST=$(TOP_RESULTS)/6_final.v SPEF=$(TOP_RESULTS)/6_final.spef \
-	  REPORT=$(TOP_REPORTS)/6_eco_fast.rpt RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE_CELLS='$(TOP_DONT_USE)' \
-	  TOOL_HOLD_REPAIR_TCL=$(HOLD_REPAIR) $(LAYOUT) flow/top/eco_fast.tcl > $(TOP_LOGS)/6_eco_fast.log 2>&1 \
-	  || { tail -5 $(TOP_LOGS)/6_eco_fast.log; exit 1; }
-	$(PYTHON) tools/check_log.py $(TOP_LOGS)/[456]_*.log
+	$(PYTHON) tools/check_log.py $(TOP)/orfs/logs/asap7/lmh_top/base/[456]_*.log
 
 TOP_FINAL = $(TOP)/final
 
