@@ -55,6 +55,10 @@ top route 2, ECO 1       ECO             +8.5      0          +13.6     0       
 top sign-off 2           stopped         -2.6      -14.3      +15.9     0         0        155,327     `Top sign-off record`_
 top route 3, ECO 1       slack run       +5.8      0          +14.1     0         not run  155,445     `Top sign-off record`_
 top route 4              global route    -134.8    -15,176.9  +1.0      0         n/a      n/a         `Top sign-off record`_
+top route 5, ECO 1       sign-off        +26.4     0          -4.5      0         0        155,381     `Top sign-off record 3`_
+top sign-off 3           SIGNOFF FAIL    +26.4     0          -4.5      0         0        155,381     `Top sign-off record 3`_
+top route 6 (trial)      global route    -0.3      -0.3       -25.7     0         n/a      n/a         `Top sign-off record 3`_
+top route 5, ECO 2       slack (trial)   -7.0      n/a        +3.4      0         not run  n/a         `Top sign-off record 3`_
 =======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
 
 Clock-tree and global-route rows at the top give the flow's own timing on estimated parasitics, with
@@ -64,7 +68,10 @@ run.
 Rows from lane route 4 on were made after the machine was replaced, from the committed files. Lane
 route 4 and sign-off 6 ran on commit ``903d65e``, lane sign-off 7 on ``677258f`` (the frozen RTL, same
 layout); top placement 14 to top route 2 and top sign-off 1 on ``903d65e``; top route 2, ECO 1 and top
-sign-off 2 on ``b148e55``; top route 3 on ``c5805fd`` with the ECO margin of ``159e3f6``; top route 4 was tried on the working tree after ``c5805fd`` and not kept. The top's hold figure from its clock tree on is at FF, in
+sign-off 2 on ``b148e55``; top route 3 on ``c5805fd`` with the ECO margin of ``159e3f6``; top route 4 was tried on the working tree after ``c5805fd`` and not kept;
+top route 5 and top sign-off 3 on ``20a5db4``, top route 6 on ``784ab85`` (branch
+``top-clamps-beside-pins``) and top route 5, ECO 2 on ``87464a1`` (branch ``top-hold-eco-ff``). Top
+sign-off 3 failed only on a pending row that its layout no longer needed; its misses are open items. The top's hold figure from its clock tree on is at FF, in
 every mode.
 
 Commits. Runs made while a part was being written ran on the working tree just before the commit
@@ -87,3 +94,4 @@ count as macros.
 .. _Lane sign-off record 3: lane-signoff-3.rst
 .. _Top route record 2: top-route-2.rst
 .. _Top sign-off record: top-signoff-2.rst
+.. _Top sign-off record 3: top-signoff-3.rst

@@ -12,35 +12,34 @@ externally switched rail.
 **Status.** The engine is not signed off as a whole. The RTL is frozen at commit `677258f`. The lane
 (`lmh_lane`) gives SIGNOFF PASS in its own full sign-off run on that RTL (`runs/lane-signoff-3.rst`). The
 top (`lmh_top`) with its eight lanes is routed, streamed to GDS and repaired by an ECO stage after
-routing. Its first whole sign-off run (top sign-off 2, on top route 2) missed setup by 2.6 ps on the
-hidden-state inputs and was stopped before its IR check; the layout that the committed flow builds
-(top route 3) then met every slack item in a sign-off run of slack and electrical checks, but has four
-slews over the limit and no port buffers on the lanes' scan outputs (`runs/top-signoff-2.rst`). Flat
-timing of the top with all eight lanes misses setup at SS on the hidden-state inputs, whose budget
-counts from a mean clock arrival that moves when the lanes' registers are counted
-(`runs/top-route-2.rst`). The lane width `LANE_WEIGHTS` is 4, the width whose cell count came nearest the
-specification's estimate (`runs/lane-width.rst`). Figures below come from the runs named in
-`runs/README.rst`, each with its commit. Every known miss is listed in `signoff/pending`.
+routing, and the layout that the committed flow builds (top route 5) has had a whole sign-off run (top
+sign-off 3, `runs/top-signoff-3.rst`). Its misses are hold at FF on the hidden-state inputs by 4.5 ps,
+where sign-off's parasitics and the flow's disagree by 24 ps, and the static drop of the switched rail
+`VDD_LANE` and of `VSS`, 4.9% and 4.3% against the top's 1.8%. Every other check passed, and flat
+timing of the top with all eight lanes is met in every mode and corner. The lane width `LANE_WEIGHTS`
+is 4, the width whose cell count came nearest the specification's estimate (`runs/lane-width.rst`).
+Figures below come from the runs named in `runs/README.rst`, each with its commit. Every known miss is
+listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, core clock 833 ps | slack >= 0 | lane +20.7 ps; top -2.6 ps on 22 hidden-state inputs (route 2), +5.8 ps (route 3) | lane sign-off 7; top sign-off 2; route 3 slack run |
-| Hold at SS and FF | slack >= 0 | lane +4.9 ps (FF); top +15.9 ps (FF) | lane sign-off 7; top sign-off 2 |
-| Shift mode (10 ns) | slack >= 0 | lane +6.73 ns setup; top +617 ps setup, hold met | lane sign-off 7; top sign-off 2 |
-| Flat timing, top with eight lanes | slack >= 0 | func SS -16.0 ps (hidden-state inputs), every other mode and corner met | flat timing of top route 3 |
-| SLVT share | at most 32% of cells | lane 2.7%, top 13.5% | lane route 4; top route 3 |
-| Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.42% at peak; top not reached | lane sign-off 7 |
+| Setup at SS, core clock 833 ps | slack >= 0 | lane +20.7 ps; top +26.4 ps | lane sign-off 7; top sign-off 3 |
+| Hold at SS and FF | slack >= 0 | lane +4.9 ps (FF); top -4.5 ps (FF, 114 hidden-state inputs) | lane sign-off 7; top sign-off 3 |
+| Shift mode (10 ns) | slack >= 0 | lane +6.73 ns setup; top setup met, hold -4.5 ps on the hidden-state inputs | lane sign-off 7; top sign-off 3 |
+| Flat timing, top with eight lanes | slack >= 0 | met in every mode and corner, func SS +4.7 ps setup, FF +9.1 ps hold | flat timing of top route 5 |
+| SLVT share | at most 32% of cells | lane 2.7%, top 9.0% | lane route 4; top route 5 |
+| Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.42%; top `VDD` 1.00%, `VDD_LANE` 4.91%, `VSS` 4.34% | lane sign-off 7; top sign-off 3 |
 | Lane utilization at RTL freeze | 53% | 53.0% at synthesis, 58.4% routed | lane sign-off 7 |
-| Channels between lanes | at most 12 um | 9.97 to 10.01 um | top route 3 |
+| Channels between lanes | at most 12 um | 9.97 to 10.01 um | top route 5 |
 | Hidden-state chain latency | at most 3 cycles | 2 | lane testbench, latency |
 | Merge latency, by slot | at most 4 cycles | 4 | lane testbench, latency |
 | Weight rate, sustained step | at least 99% of 8 x W | 100% | top testbench, workload |
 | Lane power, sustained compute | (input to IR) | 51.5 mW, 33.9 mW of it in the SRAMs | lane sign-off 7 |
 | Lane cells (estimate) | about 25,000 | 28,802 at synthesis, 33,523 routed | lane sign-off 7 |
-| Top cells (estimate) | about 16,000 | 20,038 at synthesis, 31,870 routed | top route 3 |
-| Cells placed in all | about 216,000 | 300,054 routed (8 x 33,523 + 31,870) | as above |
+| Top cells (estimate) | about 16,000 | 20,038 at synthesis, 31,061 routed (taps and fill aside) | top route 5 |
+| Cells placed in all | about 216,000 | 299,245 routed (8 x 33,523 + 31,061) | as above |
 
 The top's timing rests on the lane's Liberty written from the routed lane, and every SRAM figure on
 the kit's typical-only SRAM Liberty, so those figures are estimates. The IR figures include the SRAM
