@@ -87,6 +87,17 @@ merge unit (number 109).
 Cause of the hold miss
 ----------------------
 
+The worst path, from ``timing/func/FF/hold.rpt`` of run 3 (times in ns)::
+
+  Startpoint: hs_tdata[41] (input port clocked by core_clk)
+  Endpoint: u_hs_loader.beat[41]$_DFF_P_
+     0.3247 ^ u_result_unit.candidate_row[271]$_DFFE_PP_/CLK   (reference register)
+     0.3247 v input external delay
+     0.4108 v u_hs_loader.beat[41]$_DFF_P_/D                   (six hold buffers on the way)
+     0.3991 ^ u_hs_loader.beat[41]$_DFF_P_/CLK
+     0.4153   data required time (uncertainty 0.0080, library hold 0.0083)
+    -0.0045   slack (VIOLATED)
+
 The flow had read these paths at +12.1 ps. Two things differ from sign-off. Sign-off times each
 corner in a session of its own, and the SDC's port budgets then count from the register nearest the
 mean clock arrival at that corner (``u_result_unit.candidate_row[271]`` at FF). The flow's sessions
