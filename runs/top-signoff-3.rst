@@ -70,8 +70,11 @@ endpoints, -233 ps in all) in all three modes, which time the same ports.
 The top's static drop was reached for the first time. ``VDD`` dropped 1.00% (7.0 mV near a clock
 buffer in the band above lane 6), within the top's 1.8%, but the switched rail ``VDD_LANE`` dropped
 4.91% (34.4 mV, at lane 1) and ``VSS`` 4.34% (30.4 mV, at lane 7). The sign-off command reads each
-lane as one load of the 51.46 mW of its own run, so the drop lies in the top's grid from the bumps
-down to the lanes' pins, not in the lanes, whose own run read 0.42%. The maps below come from the
+lane as one load of the 51.46 mW of its own run, placed at a single point on M1 in the lane's middle
+(the run's voltage report for ``VDD_LANE`` has eight points, one a lane), so the drop lies between
+the bumps and that point: in the top's M8 and M9 straps, and in the lane's 19 M7 pin shapes, which
+here carry a whole lane's current to one point. The lane's own run, fed at those pins, read 0.42%.
+How the drop splits between the two has not been worked out. The maps below come from the
 run's own reports (``make ir-maps``).
 
 .. image:: ir_lmh_top_VDD.png
