@@ -19,7 +19,8 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 .PHONY: all test test-scripts signoff-design lane-synth lane-floorplan lane-place lane-check lane-equiv \
         lane-early lane-image lane-views lane-congestion lane-cts lane-grt lane-route lane-final lane-gds lane-final-check \
         lane-columns lane-ir-estimate test-clock-check lane-signoff top-synth top-floorplan top-place top-early top-image \
-        top-check upf-check ir-maps top-image-routed top-congestion top-bumps top-cts top-grt top-route top-final top-gds top-signoff handoff signoff clean-lane clean-top FORCE
+        top-check upf-check ir-maps top-image-routed top-congestion top-bumps top-cts top-grt top-route top-final top-gds top-signoff \
+        lane-spef top-spef top-lef lane-model-check handoff signoff clean-lane clean-top FORCE
 all: lane-place top-place
 
 # Lane partition
@@ -495,18 +496,69 @@ ir-maps:
 	    --def $(TOP_FINAL)/lmh_top.def --lef $(LANE_VIEWS)/lmh_lane.lef || exit 1; \
 	done
 
-# Hand-off views: the lane's abstract, timing views, netlist and parasitics, and the routed top
-HANDOFF = $(BUILD)/handoff
+# Parasitics of each corner, each extracted from a final database in a session of its own. The kit's
+# extraction rules hold a single RC model, so the three files of a level come out alike.
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_CORNERS = SS TT FF
 
-handoff: lane-views $(LANE_FINAL)/lmh_lane.def $(LANE_FINAL)/lmh_lane.gds $(TOP_FINAL)/lmh_top.def $(TOP_FINAL)/lmh_top.gds
+$(LANE)/spef/lmh_lane_%.spef: $(LANE_RESULTS)/6_final.odb flow/extract.tcl
+	@mkdir -p $(@D)
+	CORNER=$* RCX_RULES=$(RCX_RULES) ODB=$< SPEF=$@ $(LAYOUT) flow/extract.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -5 $(@D)/$*.log; rm -f $@; exit 1; }
+
+$(TOP)/spef/lmh_top_%.spef: $(TOP_RESULTS)/6_final.odb flow/extract.tcl
+	@mkdir -p $(@D)
+	CORNER=$* RCX_RULES=$(RCX_RULES) ODB=$< SPEF=$@ $(LAYOUT) flow/extract.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -5 $(@D)/$*.log; rm -f $@; exit 1; }
+
+lane-spef: $(foreach corner,$(VIEW_CORNERS),$(LANE)/spef/lmh_lane_$(corner).spef)
+top-spef: $(foreach corner,$(VIEW_CORNERS),$(TOP)/spef/lmh_top_$(corner).spef)
+
+# Abstract of the routed top
+$(TOP)/abstract/lmh_top.lef: $(TOP_RESULTS)/6_final.odb flow/top/abstract.tcl
+	@mkdir -p $(@D)
+	ODB=$< LEF=$@ $(LAYOUT) flow/top/abstract.tcl > $(@D)/abstract.log 2>&1 \
+	  || { tail -5 $(@D)/abstract.log; rm -f $@; exit 1; }
+
+top-lef: $(TOP)/abstract/lmh_top.lef
+
+# The lane's Liberty of each corner against the routed lane's own timing at that corner, from the hand-off
+# netlist and parasitics and the constraints the views are written from. A copy of the SS view with one
+# arc moved must fail first.
+LANE_MODEL_CHECK = $(PYTHON) scripts/check_lane_model.py --timer "$(LAYOUT)" --platform $(PLATFORM_DIR) \
+                   --netlist $(LANE_FINAL)/lmh_lane.v --spef $(LANE)/spef/lmh_lane_%.spef \
+                   --sdc $(LANE_VIEWS)/lmh_lane_views.sdc --liberty $(LANE_VIEWS)/lmh_lane_%.lib \
+                   --out $(LANE)/model_check
+
+lane-model-check: lane-views lane-spef $(LANE_FINAL)/lmh_lane.def
+	$(LANE_MODEL_CHECK) --broken
+	$(LANE_MODEL_CHECK)
+
+# Hand-off views of both levels, each folder with a manifest. The lane's model check runs last, so that
+# the views are collected even when it fails.
+HANDOFF = $(BUILD)/handoff
+LANE_HANDOFF = lmh_lane.gds=lane-gds lmh_lane.lef=lane-views lmh_lane.v=lane-final \
+               $(foreach corner,$(VIEW_CORNERS),lmh_lane_$(corner).lib=lane-views lmh_lane_$(corner).spef=lane-spef) \
+               lmh_lane_func.sdc=handoff lmh_lane_shift.sdc=handoff
+TOP_HANDOFF = lmh_top.gds=top-gds lmh_top.lef=top-lef lmh_top.v=top-final \
+              $(foreach corner,$(VIEW_CORNERS),lmh_top_$(corner).spef=top-spef) \
+              lmh_top_func.sdc=handoff lmh_top_shift.sdc=handoff lmh_top_lanes_off.sdc=handoff lmh_top.upf=handoff
+SINGLE_RC = The kit's extraction rules hold a single RC model, so the SS, TT and FF parasitics are one \
+            extraction, made once for each corner from the final database.
+
+handoff: lane-views lane-spef top-spef top-lef $(LANE_FINAL)/lmh_lane.def $(LANE_FINAL)/lmh_lane.gds \
+         $(TOP_FINAL)/lmh_top.def $(TOP_FINAL)/lmh_top.gds
+	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/lmh_lane $(HANDOFF)/lmh_top
-	cp $(LANE_FINAL)/lmh_lane.gds $(LANE_FINAL)/lmh_lane.v $(LANE_FINAL)/lmh_lane.spef $(HANDOFF)/lmh_lane/
-	cp $(LANE_VIEWS)/lmh_lane.lef $(LANE_VIEWS)/lmh_lane_SS.lib $(LANE_VIEWS)/lmh_lane_TT.lib $(LANE_VIEWS)/lmh_lane_FF.lib $(HANDOFF)/lmh_lane/
-	cp $(LANE_SDC) $(HANDOFF)/lmh_lane/lmh_lane.sdc
-	cp $(TOP_FINAL)/lmh_top.gds $(TOP_FINAL)/lmh_top.def $(TOP_FINAL)/lmh_top.v $(TOP_FINAL)/lmh_top.spef $(HANDOFF)/lmh_top/
-	cp constraints/lmh_top_func.sdc constraints/lmh_top_shift.sdc constraints/lmh_top_lanes_off.sdc $(HANDOFF)/lmh_top/
-	cp power/lmh_top.upf $(HANDOFF)/lmh_top/
-	@ls -l $(HANDOFF)/lmh_lane $(HANDOFF)/lmh_top
+	cp $(LANE_FINAL)/lmh_lane.gds $(LANE_FINAL)/lmh_lane.v $(LANE_VIEWS)/lmh_lane.lef $(LANE_VIEWS)/lmh_lane_*.lib \
+	  $(LANE)/spef/lmh_lane_*.spef constraints/lmh_lane_func.sdc constraints/lmh_lane_shift.sdc $(HANDOFF)/lmh_lane/
+	cp $(TOP_FINAL)/lmh_top.gds $(TOP_FINAL)/lmh_top.v $(TOP)/abstract/lmh_top.lef $(TOP)/spef/lmh_top_*.spef \
+	  constraints/lmh_top_func.sdc constraints/lmh_top_shift.sdc constraints/lmh_top_lanes_off.sdc \
+	  power/lmh_top.upf $(HANDOFF)/lmh_top/
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/lmh_lane --note "$(SINGLE_RC)" $(LANE_HANDOFF)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/lmh_top --note "$(SINGLE_RC)" $(TOP_HANDOFF)
+	$(LANE_MODEL_CHECK) --broken
+	$(LANE_MODEL_CHECK)
 
 # Every level from a clean checkout to GDS, the sign-off command at each level, then the project's own
 # checks. Each part runs even when an earlier one fails, and the target fails if any did.

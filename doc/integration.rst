@@ -164,37 +164,183 @@ LEF shows as pins. It is used only inside ``lmh_top``.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout and collects them
-in ``build/handoff``.
+``make handoff`` takes the views of both levels from their final layouts
+and collects them in ``build/handoff/lmh_lane`` and
+``build/handoff/lmh_top``. Each folder has a ``MANIFEST`` that lists every
+file with its size and the make target that wrote it. The views are only as
+current as the last layout run of each level, and make rebuilds a level
+first if its inputs have changed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 18 24 16 42
 
    * - View
-     - Contents
-   * - GDS
-     - The routed top with the eight lanes merged in, and the lane's own
-   * - DEF
-     - The routed top
-   * - LEF
-     - The lane's abstract
-   * - Liberty
-     - The lane's timing model at SS, TT and FF, each written in a session
-       of its own from constraints without a driving cell
-   * - Netlist
-     - The final netlists of the lane and the top
-   * - SPEF
-     - Parasitics of both levels from the flow's extraction
-   * - SDC
-     - The top's constraints for ``func``, ``shift`` and ``lanes_off``, and
-       the lane's for ``func``
-   * - UPF
-     - The power intent above
-   * - IR maps
-     - Static drop of ``VDD`` and ``VDD_LANE`` at the top and of the lane's
-       ``VDD``, drawn from the sign-off runs by ``make ir-maps``
+     - File
+     - Made by
+     - Checked against
+   * - Lane GDS
+     - ``lmh_lane.gds``
+     - ``make lane-gds``
+     - DRC and LVS of the lane's sign-off run
+   * - Lane abstract
+     - ``lmh_lane.lef``
+     - ``make lane-views``
+     - The macros check of the top's sign-off run, which reads it with
+       the lane's GDS
+   * - Lane timing model
+     - ``lmh_lane_SS.lib``, ``lmh_lane_TT.lib``, ``lmh_lane_FF.lib``
+     - ``make lane-views``
+     - ``make lane-model-check``, and the corners check of the top's
+       sign-off run
+   * - Lane netlist
+     - ``lmh_lane.v``
+     - ``make lane-final``
+     - ``make scan-sim``, ``make power-cycle-sim``, ``make flat-timing``
+       and ``make lane-model-check`` read it. The sign-off run proves its
+       own netlist of the same layout against the RTL
+   * - Lane parasitics
+     - ``lmh_lane_SS.spef``, ``lmh_lane_TT.spef``, ``lmh_lane_FF.spef``
+     - ``make lane-spef``
+     - ``make lane-model-check``, which times the lane with them
+   * - Lane constraints
+     - ``lmh_lane_func.sdc``, ``lmh_lane_shift.sdc``
+     - ``constraints/``
+     - The SDC and timing checks of the lane's sign-off run
+   * - Top GDS, lanes merged
+     - ``lmh_top.gds``
+     - ``make top-gds``
+     - DRC and LVS of the top's sign-off run
+   * - Top abstract
+     - ``lmh_top.lef``
+     - ``make top-lef``
+     - Nothing yet
+   * - Top netlist
+     - ``lmh_top.v``
+     - ``make top-final``
+     - ``make scan-sim``, ``make power-cycle-sim``, ``make flat-timing``,
+       ``make top-check`` and ``make upf-check`` read it. The sign-off run
+       proves its own netlist of the same layout against the RTL
+   * - Top parasitics
+     - ``lmh_top_SS.spef``, ``lmh_top_TT.spef``, ``lmh_top_FF.spef``
+     - ``make top-spef``
+     - Nothing yet
+   * - Top constraints
+     - ``lmh_top_func.sdc``, ``lmh_top_shift.sdc``,
+       ``lmh_top_lanes_off.sdc``
+     - ``constraints/``
+     - The SDC and timing checks of the top's sign-off run, and
+       ``make flat-timing``
+   * - Power intent
+     - ``lmh_top.upf``
+     - ``power/``
+     - ``make upf-check`` against the top's netlist
 
-A four-state simulation of a power cycle on the final netlists goes with
-the views. It shows the lanes corrupted while off, no top output unknown,
-and the next step at H = 256 matching the model.
+Each corner's parasitics are extracted from the final database in a session
+of their own. The kit's extraction rules hold a single RC model, so the SS,
+TT and FF files of a level are the same extraction under three names. They
+are kept apart so that a kit with corner rules needs no change downstream.
+
+The lane's abstract has its signal pins on M4 and M5, its supply pins
+``VDD`` and ``VSS`` on the M7 straps of its grid, and obstructions over the
+whole block from M1 to M7. The top's abstract has its 1,032 signal pins on
+M4 and M5 at the die edges, ``VDD``, ``VDD_LANE`` and ``VSS`` on its M9
+straps, and obstructions from M1 to M9. Every SDC sources the sign-off
+command's SDC helper, which places the port budgets at the mean clock
+arrival of the built tree, so the chip's timing setup must provide it.
+
+Lane timing model
+~~~~~~~~~~~~~~~~~
+
+The lane's Liberty is written in functional mode from the routed lane and
+its extracted parasitics, one corner to a session, from the functional SDC
+without its driving cells. The top's shift mode reads the same model. A
+parent must read it as follows:
+
+* Setup and hold constraints include the lane's own derates but not its
+  clock uncertainty, which the parent adds.
+* Clock-to-output arcs carry no derate. The parent's SDC must derate cell
+  delays, as ``lmh_top``'s does by 5%.
+* Of the two clock-to-output arcs of an output, the one with an
+  ``sdf_cond`` holds the early times.
+* An output's load axis counts the pin's own capacitance, which stands for
+  the lane's wire behind the pin.
+
+``make lane-model-check`` times the routed lane at each corner in a session
+of its own, from the hand-off netlist and parasitics and from the SDC that
+the views are written from. It then compares the setup and hold of every
+input and the early and late clock-to-output of every output with the
+Liberty of that corner, at three points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 20
+
+   * - Point
+     - Clock slew (ps)
+     - Data slew (ps)
+     - Load (fF)
+   * - 1
+     - 0
+     - 0
+     - 0
+   * - 2
+     - 40
+     - 40
+     - 10
+   * - 3
+     - 40
+     - 160
+     - 46.08
+
+The clock slew is what the top's tree gives the lanes' clock pins (30 to 39
+ps). The data slews span what the routed top gives the lanes' inputs, whose
+median is 16 to 88 ps by port group and whose largest is 188 ps. These slews
+were read at SS from the top's final netlist and parasitics with the lane's
+SS view. Every arc must agree within 3 ps. The check fails on any arc
+outside that, on a port or arc found on one side only, and on any line of
+the Liberty or of the timing session that it cannot read. A copy of the SS
+view with the rising setup of ``hs_in_valid`` moved by 10 ps must fail on
+that arc alone, and runs first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 30 16 30
+
+   * - Corner
+     - Arcs
+     - Largest difference
+     - Arcs outside 3 ps
+     - Where
+   * - SS
+     - 1,928
+     - -6.08 ps
+     - 34
+     - Setup of ``mg_in_data[17]``, point 3
+   * - TT
+     - 1,928
+     - -6.11 ps
+     - 34
+     - Setup of ``mg_in_data[17]``, point 3
+   * - FF
+     - 1,928
+     - -6.15 ps
+     - 34
+     - Setup of ``mg_in_data[17]``, point 3
+
+The check fails at every corner on the setup of ``mg_in_valid`` and of 16
+bits of ``mg_in_data`` at point 3, 14 of these bits also at point 2, and
+``make handoff`` fails with it. The model reads these constraints up to 3.9
+ps short at 40 ps of data slew and up to 6.1 ps short at 160 ps, which is
+optimistic at the top, where these pins see 78 ps at the median and 166 ps
+at most. The error grows with the wire between the pin and the first cell.
+The ports concerned have about 14 fF on that net, against 0.5 fF for the
+ports that agree within 1 ps. Hold, clock-to-output and every other port
+agree within 2.9 ps, and at data slews of 20 ps and less every arc agrees
+within 2 ps. Flat timing of the top does not use the model, and it is met.
+
+The static drop of ``VDD`` and ``VDD_LANE`` at the top and of the lane's
+``VDD`` is drawn from the sign-off runs by ``make ir-maps``. A four-state
+simulation of a power cycle on the final netlists goes with the views. It
+shows the lanes corrupted while off, no top output unknown, and the next
+step at H = 256 matching the model.
