@@ -371,6 +371,35 @@ top-image-routed: $(TOP_FINAL)/lmh_top.def
 	  HIDE_LAYERS="M8 M9 V7 V8" \
 	  EXTRA_LEFS=$(LANE_VIEWS)/lmh_lane.lef PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/image.tcl
 
+# Cells of a built level by kind at each stage, from synthesis to the final database. The targets read
+# the build as it stands and rebuild nothing. Stages that keep only a database get a DEF in CELL_GROWTH.
+.PHONY: lane-cell-growth top-cell-growth
+CELL_GROWTH ?= $(BUILD)/growth
+GROWTH_ODB_STAGES = 3_1_place_gp_skip_io 3_3_place_gp 5_2_route
+
+# $(call cell_growth,LEVEL,RESULTS,SYNTHESIS NETLIST,OPTIONS) writes $(CELL_GROWTH)/LEVEL/cells.rpt
+define cell_growth
+	@mkdir -p $(CELL_GROWTH)/$(1)
+	for stage in $(GROWTH_ODB_STAGES); do \
+	  ODB=$(2)/$$stage.odb DEF=$(CELL_GROWTH)/$(1)/$$stage.def $(LAYOUT) flow/write_def.tcl \
+	    > $(CELL_GROWTH)/$(1)/$$stage.log 2>&1 || { tail -5 $(CELL_GROWTH)/$(1)/$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/cell_growth.py --synthesis $(3) $(4) \
+	  floorplan=$(2)/2_floorplan.def stitched=$(CELL_GROWTH)/$(1)/3_1_place_gp_skip_io.def \
+	  global-place=$(CELL_GROWTH)/$(1)/3_3_place_gp.def placed=$(2)/3_place.def clock-tree=$(2)/4_cts.def \
+	  global-route=$(2)/5_1_grt.def routed=$(CELL_GROWTH)/$(1)/5_2_route.def final=$(2)/6_final.def \
+	  > $(CELL_GROWTH)/$(1)/cells.rpt
+	cat $(CELL_GROWTH)/$(1)/cells.rpt
+endef
+
+lane-cell-growth:
+	$(call cell_growth,lane,$(LANE_RESULTS),$(LANE)/synth/lmh_lane.v,--ports 'hs_in_*' --ports 'wt_*' --ports '*' \
+	  --where hold --where repair)
+
+top-cell-growth:
+	$(call cell_growth,top,$(TOP_RESULTS),$(TOP)/synth/lmh_top.v,--ports 'hs_tdata*' --ports 'w_data*' --ports '*' \
+	  --where hold --where repair --where port)
+
 # Flat timing of the top with its eight lanes, on the final netlists and parasitics of both levels. Each
 # mode is timed at SS and FF in a session of its own, and any setup or hold miss or missing report fails.
 .PHONY: flat-timing test-flat-timing
@@ -424,6 +453,7 @@ test: test-scripts signoff-design lane-place lane-check lane-equiv lane-early te
 test-scripts:
 	$(PYTHON) scripts/test_check_floorplan.py
 	$(PYTHON) scripts/test_check_top.py
+	$(PYTHON) scripts/test_cell_growth.py
 
 # Mutant runs are many short simulations: they take more cores than the layout stages
 SIGNOFF_JOBS ?= 12

@@ -572,29 +572,128 @@ Budgets
 Size
 ~~~~
 
+The requirements give the engine's size as estimates. The plan below sets
+beside them figures that the design as built, at ``LANE_WEIGHTS`` = 4, can
+be held to. Counts are standard cells besides taps and fill, and the lanes
+and the 40 SRAMs (five a lane) are counted apart.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 19 27 27 27
 
-   * - Figure
-     - Value
+   * - Level
+     - Estimate (requirements)
+     - Plan at synthesis
+     - Plan after routing
    * - Lane
-     - about 25,000 cells (estimate), hold buffers included
+     - about 25,000, hold buffers included
+     - 29,000
+     - 34,000
    * - Top
-     - about 16,000 cells (estimate)
+     - about 16,000
+     - 20,500
+     - 32,000
    * - Placed in all
-     - 8 x 25,000 + 16,000 = 216,000 cells and 40 SRAMs
+     - 8 x 25,000 + 16,000 = 216,000
+     - 8 x 29,000 + 20,500 = 252,500
+     - 8 x 34,000 + 32,000 = 304,000
    * - Unique logic
-     - 25,000 + 16,000 = 41,000 cells
-   * - SLVT share
-     - at most 32% of cells at each level
+     - 25,000 + 16,000 = 41,000
+     - 29,000 + 20,500 = 49,500
+     - 34,000 + 32,000 = 66,000
+
+At most 32% of the cells of each level may be SLVT. A run whose count goes
+over the plan at either stage is a miss, and its run record explains it.
+The sign-off command's size limits count synthesized cells only and are
+looser than this plan.
+
+At synthesis the lane has 28,802 cells. W sets the size of the dot-product
+array, which forms W x 4 products a cycle: synthesized alone, the array is
+12,813 cells at W = 4 and 16,784 at W = 8, and the whole lane is about
+32,600 at W = 8. The rest of the lane does not depend on W and takes about
+16,000 cells. The estimate fits neither width, so W = 4 was taken as the
+nearer one.
+
+The top has 20,297 cells at synthesis, 5,658 of them registers. Most of
+these sit in the result unit, which holds a whole step's results (2,918
+registers), the weight spine (1,445) and the hidden-state loader (591).
+The top is also synthesized with 120 ps of margin on the core clock,
+because its arithmetic and band paths fell short after placement without
+it.
+
+From synthesis to the routed layout, the lane grows by 16% and the top by
+53%. The cells that layout adds, on lane route 4 and top route 5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Cells added by layout
+     - Lane
+     - Top
+   * - Tie cells, one for each tied pin
+     - 7
+     - 86
+   * - Port buffers
+     - 480
+     - 642
+   * - Clock tree buffers
+     - 413
+     - 400
+   * - Repair buffers (setup, slew and load)
+     - 2,932
+     - 4,884
+   * - Logic rebuilt by repair, less the synthesized cells it replaced
+     - 26
+     - -222
+   * - Hold buffers
+     - 863
+     - 4,974
+   * - In all
+     - 4,721 (28,802 to 33,523)
+     - 10,764 (20,297 to 31,061)
+
+Scan adds no cells of its own. Every flop is swapped one for one for its
+scan twin, and stitching removes the buffers that held the scan outputs
+low. Its cost shows in the rows above as the buffer tree of ``scan_en``
+(341 in the lane, 389 at the top) and the hold buffers on chain links (226
+and 509).
+
+Layout puts a buffer next to nearly every signal pin: 482 in the lane and
+954 at the top, where the 32 lane scan outputs that the clamps drive get
+theirs in a step of their own. Repair later replaces some of them (642 of
+the top's remain). The clock tree takes about one buffer for every 14
+registers at both levels. The lane's repair is about a tenth of its logic.
+At the top, 4,455 of the repair buffers come at global placement, mostly on
+nets that run along the band: the weight spine's slices and controls out to
+the lanes (1,095), and the lane outputs up to their clamps (351).
+
+The lane's 863 hold buffers lie within the 600 to 1,200 expected (see
+Timing), 345 of them on the hidden-state chain inputs and 185 on the weight
+inputs. The top's hold buffers were not in its estimate. Its input budgets
+count from the mean clock arrival and allow no delay outside the pin at the
+minimum, so a port register clocked later than that mean at FF needs the
+difference, and its hold time, between pin and register. That takes 1,488
+buffers on ``hs_tdata`` (five to eleven a bit, beside 148 port buffers) and
+1,387 on ``w_data`` and ``w_scale``. Another 876 sit between the top's
+registers and lane pins (the loader into lane 0 and the spine into every
+lane), and 509 on scan links.
+
+The plan at synthesis rounds the counts at RTL freeze up. The plan after
+routing adds the growth measured above and rounds up again: 29,000 + 4,721
+is about 34,000 for the lane. For the top, 20,500 + 10,764 is 31,264, and
+the hidden-state inputs still miss hold by a few picoseconds, so room is
+kept for the 612 hold buffers that a hold ECO at FF added in trial, which
+makes about 32,000.
 
 Lane utilization is (standard cells + macros) / core, 53% at RTL freeze.
 The macros take 4 x 16.72 x 84 + 6.08 x 11.2 = 5,686 um2. At about
 0.13 um2 a cell (an estimate for the kit's cells), 25,000 cells are about
 3,300 um2, so the core is (5,686 + 3,300) / 0.53, about 17,000 um2. A 2:1
 rectangle of that area is sqrt(17,000 / 2) = 92 um tall and 184 um wide,
-hence about 185 x 92 um.
+hence about 185 x 92 um. At RTL freeze the lane's 28,802 cells take
+3,973 um2 (0.138 um2 a cell), and the same rule gives a core of
+190.67 x 95.58 um.
 
 The SRAM columns need about 88 um of core height, their 84 um and a 2 um
 halo at each end. A 2:1 outline 88 um tall is 2 x 88^2 = 15,488 um2 of
