@@ -454,6 +454,7 @@ test-scripts:
 	$(PYTHON) scripts/test_check_floorplan.py
 	$(PYTHON) scripts/test_check_top.py
 	$(PYTHON) scripts/test_cell_growth.py
+	$(PYTHON) scripts/test_ir_map.py
 
 # Mutant runs are many short simulations: they take more cores than the layout stages
 SIGNOFF_JOBS ?= 12
@@ -515,16 +516,20 @@ upf-check: $(TOP_FINAL)/lmh_top.def
 	! UPF=$(TOP)/upf/broken.upf $(UPF_CHECK) > $(TOP)/upf/broken.log 2>&1
 	@grep -m1 ERROR $(TOP)/upf/broken.log; echo "upf-check on the broken copy: failed as it must"
 
-# IR maps of each level's rails from its sign-off run
+# IR maps of the top's rails, with the lanes' own drop added inside them, and of the lane's rails.
+# The captions name each run and the commit it was made on. That defaults to the checkout's, which
+# is right just after make signoff, so name the runs' own when drawing older ones.
 IR_MAPS = $(BUILD)/ir_maps
+IR_TOP_RUN ?= $(TOP_SIGNOFF_OUT)
+IR_LANE_RUN ?= $(LANE_SIGNOFF_OUT)
+IR_TOP_COMMIT ?= $(shell git rev-parse --short HEAD)
+IR_LANE_COMMIT ?= $(IR_TOP_COMMIT)
 
 ir-maps:
-	$(PYTHON) scripts/ir_map.py --run $(LANE_SIGNOFF_OUT) --net VDD --volts 0.7 --out $(IR_MAPS) \
-	  --def $(LANE_FINAL)/lmh_lane.def --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
-	for net in VDD VDD_LANE; do \
-	  $(PYTHON) scripts/ir_map.py --run $(TOP_SIGNOFF_OUT) --net $$net --volts 0.7 --out $(IR_MAPS) \
-	    --def $(TOP_FINAL)/lmh_top.def --lef $(LANE_VIEWS)/lmh_lane.lef || exit 1; \
-	done
+	$(PYTHON) scripts/ir_map.py --top-run $(TOP_SIGNOFF_OUT) --top-label '$(IR_TOP_RUN)' --top-commit $(IR_TOP_COMMIT) \
+	  --lane-run $(LANE_SIGNOFF_OUT) --lane-label '$(IR_LANE_RUN)' --lane-commit $(IR_LANE_COMMIT) \
+	  --top-def $(TOP_FINAL)/lmh_top.def --lane-def $(LANE_FINAL)/lmh_lane.def --lane-lef $(LANE_VIEWS)/lmh_lane.lef \
+	  --net VDD --net VDD_LANE --net VSS --volts 0.7 --out $(IR_MAPS)
 
 # Parasitics of each corner, each extracted from a final database in a session of its own. The kit's
 # extraction rules hold a single RC model, so the three files of a level come out alike.

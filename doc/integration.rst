@@ -339,8 +339,10 @@ ports that agree within 1 ps. Hold, clock-to-output and every other port
 agree within 2.9 ps, and at data slews of 20 ps and less every arc agrees
 within 2 ps. Flat timing of the top does not use the model, and it is met.
 
-The static drop of ``VDD`` and ``VDD_LANE`` at the top and of the lane's
-``VDD`` is drawn from the sign-off runs by ``make ir-maps``. A four-state
+The static drop of ``VDD``, ``VDD_LANE`` and ``VSS`` at the top, with each
+lane cell's own drop added to the top's drop at the lane's pins, and of the
+lane's ``VDD`` and ``VSS``, is drawn from the sign-off runs by
+``make ir-maps``. A four-state
 simulation of a power cycle on the final netlists goes with the views. It
 shows the lanes corrupted while off, no top output unknown, and the next
 step at H = 256 matching the model.

@@ -80,6 +80,10 @@ lane synthesis and placement 2 at ``15c1235``, lane route 1 to 3 before ``45c4b7
 ``9522bee``, top placements 1 to 9 before ``82bceee``, top placement 10 before ``21f1d8a``, 11 at
 ``21f1d8a``, 12 at ``eab637a``, and top placement 13 and top route 1 before ``18704f2``.
 
+The IR maps ``ir_lmh_top_VDD.png``, ``ir_lmh_top_VDD_LANE.png`` and ``ir_lmh_top_VSS.png`` were drawn
+by ``make ir-maps`` from top sign-off 3 (``20a5db4``) and, inside the lanes, lane sign-off 7
+(``677258f``).
+
 Synthesis figures in parentheses are the synthesis tool's own estimate of the layout. Areas are the
 placed design (cells and macros), or for synthesis the netlist with its macros; at the top the lanes
 count as macros.

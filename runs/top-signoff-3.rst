@@ -70,16 +70,31 @@ endpoints, -233 ps in all) in all three modes, which time the same ports.
 The top's static drop was reached for the first time. ``VDD`` dropped 1.00% (7.0 mV near a clock
 buffer in the band above lane 6), within the top's 1.8%, but the switched rail ``VDD_LANE`` dropped
 4.91% (34.4 mV, at lane 1) and ``VSS`` 4.34% (30.4 mV, at lane 7). The sign-off command reads each
-lane as one load of the 51.46 mW of its own run, placed at a single point on M1 in the lane's middle
-(the run's voltage report for ``VDD_LANE`` has eight points, one a lane), so the drop lies between
-the bumps and that point: in the top's M8 and M9 straps, and in the lane's 19 M7 pin shapes, which
-here carry a whole lane's current to one point. The lane's own run, fed at those pins, read 0.42%.
-How the drop splits between the two has not been worked out. The maps below come from the
-run's own reports (``make ir-maps``).
+lane as one load of the 51.46 mW of its own run. Its voltage report has one point a lane, but its
+current report shows where the load is drawn: at the middle of each of the lane's 18 M7 pin shapes
+(y = 49.97 um), all joined at that point. We rebuilt the voltage along every pin shape from the
+segment currents (``make ir-maps``), which splits the top's drop as follows:
+
+==========  ===================  ======================  ===============
+Rail        At the pins' middle  Where M8 lands on pins  Along the pins
+==========  ===================  ======================  ===============
+VDD_LANE    32.6 to 34.4 mV      22.6 to 31.6 mV         2.8 to 10.5 mV
+VSS         29.5 to 30.4 mV      25.1 to 29.6 mV         0.7 to 4.4 mV
+==========  ===================  ======================  ===============
+
+Most of the drop therefore lies in the top's straps and vias between the bumps and the pins, and
+even the best landing (22.6 mV, 3.2%) is over the top's 1.8%. The share along the pins comes from
+drawing a whole lane's current at their middle, which the lane's cells do not do. The lane's own
+run, which holds its pins at the supply, read 0.42%. With the lane's own drop added cell by cell,
+the worst lane cell reads 35.4 mV (5.05%) on ``VDD_LANE`` and 30.9 mV (4.42%) on ``VSS``, against
+2.4% for both levels. On ``VSS`` the top's own cells also reach 24.6 mV (3.51%) in the always-on
+column east of lane 7, against 1.8%.
 
 .. image:: ir_lmh_top_VDD.png
 
 .. image:: ir_lmh_top_VDD_LANE.png
+
+.. image:: ir_lmh_top_VSS.png
 
 The crossings check passed all 12 items with power-good's scan-mode leg listed, the rule deck ran on
 498 of the die's 2,490 windows and found nothing beyond the rules that stock blocks break too, and

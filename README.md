@@ -92,5 +92,5 @@ project, each seen to fail on a bad input:
 | Four-state power cycle on the final netlists: lanes corrupted while off, no top output unknown, the next step at H = 256 matching the model | `make power-cycle-sim` |
 | Channels between lanes, the top's SLVT share, and the clamp structure (one clamp gate on every lane output that reaches the top, driven by the clamp enable, in the top's rows) | `make top-check` |
 | The UPF against the top's netlist | `make upf-check` |
-| IR maps of `VDD` and `VDD_LANE` from the sign-off run's reports | `make ir-maps` |
+| IR maps of `VDD`, `VDD_LANE` and `VSS` from the sign-off runs' reports, the lanes' own drop added inside them | `make ir-maps` |
 | Reference model against float64 | `python3 -m unittest discover -s model/tests -t model` |
