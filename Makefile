@@ -19,7 +19,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 .PHONY: all test test-scripts signoff-design lane-synth lane-floorplan lane-place lane-check lane-equiv \
         lane-early lane-image lane-views lane-congestion lane-cts lane-grt lane-route lane-final lane-gds lane-final-check \
         lane-columns lane-ir-estimate test-clock-check lane-signoff top-synth top-floorplan top-place top-early top-image \
-        top-check upf-check ir-maps top-image-routed top-congestion top-bumps top-cts top-grt top-route top-final top-gds top-signoff \
+        top-check upf-check ir-maps top-ir-split top-image-routed top-congestion top-bumps top-cts top-grt top-route top-final top-gds top-signoff \
         lane-spef top-spef top-lef lane-model-check handoff signoff clean-lane clean-top FORCE
 all: lane-place top-place
 
@@ -357,6 +357,31 @@ top-bumps: $(TOP_RESULTS)/3_place.odb
 	  echo "[power]"; \
 	  $(PYTHON) scripts/bump_sources.py --def $(TOP_RESULTS)/3_place.def --lane-lef $(LANE_VIEWS)/lmh_lane.lef; } > $(TOP)/bump_sources.toml
 	cmp $(TOP)/bump_sources.toml signoff/lmh_top_bumps.toml || cp $(TOP)/bump_sources.toml signoff/lmh_top_bumps.toml
+
+# Static drop of VDD_LANE and VSS fed at the bumps, on the floorplan's grid, with each lane at its own
+# run's power; a second pass takes the lane pins' resistance out, which leaves the top's own straps. The
+# layout tool's solver loads a lane differently from sign-off's (0.85% against 1.21% on the same grid),
+# so this runs in OpenROAD as sign-off does.
+IR_SPLIT = $(TOP)/ir_split
+LANE_MW ?= 51.45664862256162
+KIT_RESISTANCE = M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8 \
+                 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401
+
+top-ir-split: $(TOP_RESULTS)/2_floorplan.odb
+	@mkdir -p $(IR_SPLIT)
+	for net in VDD_LANE VSS; do \
+	  sed -n "s/^sources\.$$net = //p" signoff/lmh_top_bumps.toml | grep -o '"M9", [0-9.]*, [0-9.]*' | cut -d, -f2,3 | tr -d , \
+	    > $(IR_SPLIT)/$$net.sources; \
+	  test -s $(IR_SPLIT)/$$net.sources || { echo "no $$net sources"; exit 1; }; \
+	  for short in none M7; do \
+	    DEF=$(TOP_RESULTS)/2_floorplan.def LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) $(LANE_VIEWS)/lmh_lane.lef" \
+	      NET=$$net SOURCES=$(IR_SPLIT)/$$net.sources LANE_MW=$(LANE_MW) OHMS="$(KIT_RESISTANCE)" \
+	      SHORT="$$(test $$short = none || echo $$short)" OUT=$(IR_SPLIT)/$$net.$$short.csv \
+	      openroad -no_init -no_splash -threads 2 -exit scripts/ir_split.tcl > $(IR_SPLIT)/$$net.$$short.log 2>&1 \
+	      || { tail -5 $(IR_SPLIT)/$$net.$$short.log; exit 1; }; \
+	    echo "$$net, lane pins $$( test $$short = none && echo as drawn || echo shorted): $$(grep -h 'Percentage drop' $(IR_SPLIT)/$$net.$$short.log)"; \
+	  done; \
+	done
 
 top-early: $(TOP)/synth/lmh_top.v lane-views
 	signoff run $(TOP_SIGNOFF) --early $(TOP)/synth/lmh_top.v

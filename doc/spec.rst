@@ -559,12 +559,57 @@ lanes (an estimate).
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
-Bumps sit on M9 at a 50 um pitch. ``VDD_LANE`` and ``VSS`` alternate over
-the lanes (about seven bumps over each lane) and ``VDD`` and ``VSS`` over the
-band (about 30). M9 straps run north to south under the bumps and M8 east to
-west, dropping onto the lanes' M7 pins and onto the band's own stack down to
-the M1 and M2 rails. The sign-off power sources are the bump positions, with
-several points on the straps under each pad.
+Bumps sit on M9 at a 50 um pitch, in columns from 20 um inside the core's
+west edge. ``VDD_LANE`` and ``VSS`` alternate over the lanes, in two rows
+50 um apart, and ``VDD`` and ``VSS`` over the band, in one row, 25 um east of
+the lane row's columns. Each bump lands on a 25 um square pad. Signals stop
+at M7, so over the lanes M8 and M9 carry power only.
+
+The top's grid over the lane row is sized from the current of one bump. A
+lane draws 51.5 mW at 0.7 V, 73.5 mA, and each ``VDD_LANE`` bump serves
+100 x 50 um of lanes, about 18 mA at peak. M7 to M9 have 0.40 ohm a square,
+V7 8.2 ohm and V8 6.3 ohm a cut (the kit's figures, as sign-off uses them).
+The old grid fed each bump's current into one 1.6 um M9 strap per column
+and spread it along 1.6 um M8 straps 10.8 um apart, and its M8 straps
+stopped 19 um short of the lanes' north edge. Its drop was 34.4 mV (4.91%),
+22.6 to 31.6 mV of it in the top's straps (top sign-off 3).
+
+The grid is therefore a mesh of the widest straps that the rules allow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Layer
+     - Straps
+     - Share of each lane net
+   * - M9
+     - 2 um wide, 1 um apart, in an 18 um group of ``VDD_LANE``, ``VSS``,
+       ``VDD_LANE``, ``VSS``, ``VDD``, ``VSS`` across the die
+     - ``VDD_LANE`` 4 um in 18, 1.8 ohm a square north to south; ``VSS``
+       6 um in 18, 1.2 ohm
+   * - M8, lane row
+     - 2 um wide, 1 um apart, ``VDD_LANE`` and ``VSS`` pairs at a 6 um
+       pitch over the lanes' whole height, a ``VDD_LANE`` strap centred on
+       the lanes' mid-height
+     - 2 um in 6, 1.2 ohm a square east to west
+   * - M8, band
+     - 1.6 um ``VDD`` and ``VSS`` pairs at a 10.8 um pitch
+     - (band only)
+   * - V7, V8
+     - full arrays at every crossing (26 x 7 cuts on a lane pin, 17 x 18
+       on a 2 um crossing)
+     - under 0.1 ohm a crossing
+
+A 25 um pad covers two or three 2 um straps of its own net on M9, so each
+bump feeds 4 to 6 um of M9 width at once, and the mesh spreads its current
+over a sheet of about 1.2 to 1.8 ohm a square in each direction. For a
+sheet of resistance R fed at a pad of size a and drained over a cell of
+side L around it, the drop is about R I ln(L / a) / (2 pi), here
+1.8 x 18 mA x ln(100 / 25) / 6.3 = 7 mV at most, so about 1% of the supply
+with the vias, under the top's 1.8%. The sign-off power sources model each
+pad by feed points on every M9 strap of its net that lies wholly under it,
+4 um apart along the strap (``scripts/bump_sources.py``, ``make top-bumps``).
 
 Budgets
 -------

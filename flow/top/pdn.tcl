@@ -1,8 +1,7 @@
 # Top power grid. The band and the always-on columns take VDD and VSS down to the M1 and M2 rails.
 # M8 runs east to west: VDD_LANE and VSS straps over the lane row, dropped onto each lane's M7 pins,
-# VDD and VSS straps over the band. M9 runs north to south under the 50 um bump columns: VDD_LANE and
-# VSS columns serve the lanes, VDD and VSS columns 25 um beside them serve the band, and every VSS
-# strap joins both.
+# VDD and VSS straps over the band. M9 runs north to south in a fine pattern of all three nets, and
+# every VSS strap joins both regions.
 
 # The lanes' rule comes first: of two rules that match a pin, the first one connects it.
 add_global_connection -net VDD_LANE -inst_pattern {u_lane[0-7]} -pin_pattern {^VDD$} -power
@@ -31,15 +30,21 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
 
-# M8: ten micron pairs, lane nets over the lane row and band nets above it
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -nets {VDD_LANE VSS} \
-  -number_of_straps [expr {int(($lane_rows - 2.0) / 10.8)}]
+# M8 over the lane row: VDD_LANE and VSS pairs at M8's widest (2 um) and its wide-metal spacing (1 um),
+# over the lanes' whole height. A VDD_LANE strap is centred on the lanes' mid-height, where sign-off
+# draws each lane's current from its pins.
+set lane_bottom [expr {$lane_top - [lindex [[[ord::get_db] findMaster lmh_lane] getHeight]] / $dbu}]
+set core_bottom [expr {[$core yMin] / $dbu}]
+set lane_offset [expr {fmod(($lane_bottom + $lane_top) / 2.0 - 1.0 - $core_bottom, 6.0)}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset $lane_offset -nets {VDD_LANE VSS} \
+  -number_of_straps [expr {int(($lane_top - 6.0 - $core_bottom - $lane_offset) / 6.0) + 1}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset [expr {$lane_rows + 2.0}] -nets {VDD VSS} \
   -number_of_straps [expr {int(($band_rows - 4.0) / 10.8)}]
 
-# M9: bump columns 50 um apart in each region
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 48.4 -pitch 100 -offset 20 -nets {VDD_LANE VSS}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 48.4 -pitch 100 -offset 45 -nets {VDD VSS}
+# M9: an 18 um group of two VDD_LANE, three VSS and one VDD strap across the die, so that every bump pad
+# covers straps of its own net wherever it stands
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 18.0 -offset 10.0 \
+  -nets {VDD_LANE VSS VDD_LANE VSS VDD VSS}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
