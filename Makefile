@@ -274,7 +274,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/synth/lmh_top.v $(TOP)/stamps/floorplan $
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 $(TOP)/stamps/place: FORCE
-	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/optimize.tcl flow/scan/stitch.tcl flow/repair_place.tcl flow/report_place.tcl \
+	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/optimize.tcl flow/top/clamps.tcl flow/scan/stitch.tcl flow/repair_place.tcl flow/report_place.tcl \
 	  flow/check_grid.tcl $(LAYOUT_SETTINGS)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP)/stamps/place
@@ -286,7 +286,7 @@ top-place: $(TOP_RESULTS)/3_place.odb
 
 # Top clock tree, with setup and hold repaired at both corners
 $(TOP)/stamps/cts: FORCE
-	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/slack.tcl flow/top/modes.tcl constraints/lmh_top_*.sdc
+	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/lane_clock.tcl flow/top/slack.tcl flow/top/modes.tcl constraints/lmh_top_*.sdc
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP)/stamps/cts
 	$(TOP_ORFS) do-cts

@@ -580,6 +580,7 @@ def check_clamps(report, layout, circuit, macros, lanes, lane_master, enable_pin
     # Lane outputs: straight to the next lane, or through exactly one clamp
     clamps = {}
     path_repeaters = {}
+    between_lanes = {}
     problems = []
     lane_to_lane = unconnected = 0
     for lane in lanes:
@@ -598,6 +599,8 @@ def check_clamps(report, layout, circuit, macros, lanes, lane_master, enable_pin
                 twin = re.sub(r"_out(?=_|\[|$)", "_in", pin)
                 if ends != [(east, twin)] or twin not in inputs:
                     problems.append(f"{lane}/{pin} goes to {some(f'{name}/{end_pin}' for name, end_pin in ends)}, not the next lane's {twin}")
+                if repeaters:
+                    between_lanes[f"{lane}/{pin}"] = repeaters
                 lane_to_lane += 1
                 continue
             if len(ends) != 1 or ends[0][0] == "PIN" or not CLAMP.match(circuit.masters[ends[0][0]]):
@@ -625,10 +628,18 @@ def check_clamps(report, layout, circuit, macros, lanes, lane_master, enable_pin
         doubled = [name for name, _ in ends if name in clamps or name in named]
         if doubled:
             problems.append(f"{gate} drives the clamp {some(doubled)}, so its lane output passes two")
+    # A top cell before a clamp, or on a net from lane to lane, is always-on with an unpowered driver
+    if path_repeaters:
+        problems.append(f"{sum(len(names) for names in path_repeaters.values())} top cells stand between "
+                        f"{len(path_repeaters)} lane pins and their clamps ({some(path_repeaters)})")
+    if between_lanes:
+        problems.append(f"{sum(len(names) for names in between_lanes.values())} top cells stand on "
+                        f"{len(between_lanes)} nets from lane to lane ({some(between_lanes)})")
     buffered = sum(len(names) for names in path_repeaters.values())
     text = (f"{len(clamps)} lane outputs each pass one clamp gate, {lane_to_lane} go straight to the next lane, "
             f"{unconnected} are open; {buffered} buffers or inverters stand between {len(path_repeaters)} lane pins "
-            "and their clamps")
+            f"and their clamps, {sum(len(names) for names in between_lanes.values())} top cells on {len(between_lanes)} "
+            "nets from lane to lane")
     if path_repeaters:
         longest = max(path_repeaters, key=lambda pin: len(path_repeaters[pin]))
         text += f" (up to {len(path_repeaters[longest])}, on {longest})"
@@ -649,13 +660,14 @@ def check_clamps(report, layout, circuit, macros, lanes, lane_master, enable_pin
         if net is None:
             problems.append(f"no clamp control at {instance}/{pin} for {lane}")
             continue
-        # The control is the net that enters the lane's clamps, before any buffers the layout tool added
-        root = backward(circuit, net, BUFFER)[-1][0]
+        # The control is the net that enters the lane's clamps, before any buffers or inverter pairs that
+        # the layout tool added, and the parity of those inverters is carried to each gate's enable
+        root, parity = backward(circuit, net)[-1]
         driver = circuit.driver(root)
         if driver is None or driver[0] == "PIN" or root.startswith("1'b") or circuit.masters[driver[0]] == lane_master:
             problems.append(f"the clamp control of {lane} ({instance}/{pin}) comes from {driver or root}, not from the top's logic")
             continue
-        roots[lane] = root
+        roots[lane] = (root, parity)
     for gate, (lane, pin, data_pin) in clamps.items():
         if lane not in roots:
             continue
@@ -665,9 +677,10 @@ def check_clamps(report, layout, circuit, macros, lanes, lane_master, enable_pin
             problems.append(f"{gate} has no single enable input")
             continue
         trail = dict(backward(circuit, circuit.pin_nets.get((gate, others[0]), "")))
-        if roots[lane] not in trail:
+        root, parity = roots[lane]
+        if root not in trail:
             problems.append(f"{gate}/{others[0]} does not follow the clamp control of {lane}")
-        elif trail[roots[lane]] % 2 == 0:
+        elif (trail[root] - parity) % 2 == 0:
             problems.append(f"{gate}/{others[0]} follows the clamp control of {lane} without an inversion, so it clamps while the control is low")
     text = f"{len(clamps)} clamp gates follow, inverted, the clamp controls of {len(roots)} lanes (at {enable_pin})"
     if problems:

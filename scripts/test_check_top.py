@@ -32,7 +32,7 @@ def cells_lef():
 
 
 def design(gap=10, flavour="R", unclamped=False, doubled=False, wrong_enable=False, uninverted=False,
-           over_lane=False, hop=False, renamed=False):
+           over_lane=False, hop=False, renamed=False, buffered=False, between=False, forked=False):
     """Netlist and DEF of a top with three lanes, each with three clamped outputs in the band above it."""
     cell = lambda name: f"{name}_ASAP7_75t_{flavour}"
     lines = ["module lmh_top (din, a, b, sts_out, scan_out);", "  input din;", "  input [2:0] a;", "  input [2:0] b;",
@@ -43,6 +43,10 @@ def design(gap=10, flavour="R", unclamped=False, doubled=False, wrong_enable=Fal
     for lane in range(LANES):
         d_in = "din" if lane == 0 else f"c{lane - 1}{lane}"
         d_out = f"c{lane}{lane + 1}" if lane < LANES - 1 else ""
+        if between and lane == 0:
+            d_out = "c01_a"
+            lines.append(f"  {cell('BUFx2')} lane_link_buffer (.A(c01_a), .Y(c01));")
+            places["lane_link_buffer"] = (cell("BUFx2"), lane_x[0] + 21.0, 12.54, "PLACED")
         if hop and lane == 1:
             d_in, d_out = "din", ""
         if hop and lane == 2:
@@ -54,7 +58,17 @@ def design(gap=10, flavour="R", unclamped=False, doubled=False, wrong_enable=Fal
 
         x = lane_x[lane]
         lines.append(f"  {cell('NAND2xp5')} control{lane} (.A(a[{lane}]), .B(b[{lane}]), .Y(ctl{lane}));")
-        lines.append(f"  {cell('INVx1')} \\u_clamp_lane{lane}.u_invert  (.A(ctl{lane}), .Y(ctl{lane}_n));")
+        invert_input = f"ctl{lane}"
+        if forked and lane == 2:
+            # Repair's inverter pairs: the lane's inverter and one gate's enable on two branches
+            lines.append(f"  {cell('INVx1')} pair_a (.A(ctl2), .Y(ctl2_a));")
+            lines.append(f"  {cell('INVx1')} pair_b (.A(ctl2_a), .Y(ctl2_b));")
+            lines.append(f"  {cell('INVx1')} pair_c (.A(ctl2_a), .Y(ctl2_c));")
+            lines.append(f"  {cell('INVx1')} pair_d (.A(ctl2_c), .Y(ctl2_d));")
+            for index, name in enumerate(("pair_a", "pair_b", "pair_c", "pair_d")):
+                places[name] = (cell("INVx1"), x + 5.4 + 0.54 * index, 12.27, "PLACED")
+            invert_input = "ctl2_b"
+        lines.append(f"  {cell('INVx1')} \\u_clamp_lane{lane}.u_invert  (.A({invert_input}), .Y(ctl{lane}_n));")
         places[f"control{lane}"] = (cell("NAND2xp5"), x, 12.27, "PLACED")
         places[f"u_clamp_lane{lane}.u_invert"] = (cell("INVx1"), x + 0.54, 12.27, "PLACED")
         enable = f"ctl{lane}_n"
@@ -63,7 +77,7 @@ def design(gap=10, flavour="R", unclamped=False, doubled=False, wrong_enable=Fal
         if uninverted and lane == 2:
             enable = "ctl2"
         sources = [f"s{lane}", f"so{lane}_0", f"so{lane}_1"]
-        if lane == 0:
+        if buffered and lane == 0:
             lines.append(f"  {cell('BUFx2')} lane_side_buffer (.A(s0), .Y(s0_b));")
             places["lane_side_buffer"] = (cell("BUFx2"), x, 12.54, "PLACED")
             sources[0] = "s0_b"
@@ -78,7 +92,8 @@ def design(gap=10, flavour="R", unclamped=False, doubled=False, wrong_enable=Fal
             name = f"u_clamp_lane{lane}.g_gate[{bit}].u_gate"
             if renamed and lane == 2 and bit == 0:
                 name = "remap1"
-            lines.append(f"  {cell('AND2x2')} \\{name}  (.A({source}), .B({enable}), .Y({target}));")
+            gate_enable = "ctl2_d" if forked and lane == 2 and bit == 1 else enable
+            lines.append(f"  {cell('AND2x2')} \\{name}  (.A({source}), .B({gate_enable}), .Y({target}));")
             places[name] = (cell("AND2x2"), x + 0.54 * bit, 12.0, "PLACED")
     if over_lane:
         places["u_clamp_lane0.g_gate[0].u_gate"] = (cell("AND2x2"), 10.0, 5.0, "PLACED")
@@ -134,8 +149,9 @@ class CheckTop(unittest.TestCase):
     def test_good_top_passes(self):
         lines = self.expect(())
         self.assertIn("9 lane outputs each pass one clamp gate, 2 go straight to the next lane", lines["clamp paths"])
-        self.assertIn("1 buffers or inverters stand between 1 lane pins", lines["clamp paths"])
-        self.assertIn("0 of 16 cells are SLVT, 0.0%", lines["slvt"])
+        self.assertIn("0 buffers or inverters stand between 0 lane pins", lines["clamp paths"])
+        self.assertIn("0 top cells on 0 nets from lane to lane", lines["clamp paths"])
+        self.assertIn("0 of 15 cells are SLVT, 0.0%", lines["slvt"])
         self.assertIn("1 tap, filler and decap cells", lines["slvt"])
 
     def test_wide_channel_fails(self):
@@ -144,7 +160,15 @@ class CheckTop(unittest.TestCase):
 
     def test_slvt_top_fails(self):
         lines = self.expect(("slvt",), flavour="SL")
-        self.assertIn("16 of 16 cells are SLVT, 100.0%", lines["slvt"])
+        self.assertIn("15 of 15 cells are SLVT, 100.0%", lines["slvt"])
+
+    def test_buffer_before_a_clamp_fails(self):
+        lines = self.expect(("clamp paths",), buffered=True)
+        self.assertIn("1 top cells stand between 1 lane pins and their clamps (u_lane0/sts)", lines["clamp paths"])
+
+    def test_cell_between_two_lanes_fails(self):
+        lines = self.expect(("clamp paths",), between=True)
+        self.assertIn("1 top cells stand on 1 nets from lane to lane (u_lane0/d_out)", lines["clamp paths"])
 
     def test_unclamped_output_fails(self):
         lines = self.expect(("clamp paths",), unclamped=True)
@@ -167,6 +191,10 @@ class CheckTop(unittest.TestCase):
     def test_enable_of_another_lane_fails(self):
         lines = self.expect(("clamp enables",), wrong_enable=True)
         self.assertIn("u_clamp_lane1.g_gate[0].u_gate/B does not follow the clamp control of u_lane1", lines["clamp enables"])
+
+    def test_enable_through_forked_inverter_pairs_passes(self):
+        lines = self.expect((), forked=True)
+        self.assertIn("9 clamp gates follow, inverted, the clamp controls of 3 lanes", lines["clamp enables"])
 
     def test_enable_without_inversion_fails(self):
         lines = self.expect(("clamp enables",), uninverted=True)
@@ -201,10 +229,10 @@ class CheckTop(unittest.TestCase):
     def test_cell_missing_from_lef_fails(self):
         lef = cells_lef().replace("MACRO BUFx2_ASAP7_75t_R", "MACRO BUFx3_ASAP7_75t_R").replace(
             "END BUFx2_ASAP7_75t_R", "END BUFx3_ASAP7_75t_R")
-        self.expect_unreadable(*design(), "no LEF holds", lef=lef)
+        self.expect_unreadable(*design(buffered=True), "no LEF holds", lef=lef)
 
     def test_def_without_an_instance_fails(self):
-        netlist, layout = design()
+        netlist, layout = design(buffered=True)
         kept = [line for line in layout.splitlines() if "lane_side_buffer" not in line]
         start = next(index for index, line in enumerate(kept) if line.startswith("COMPONENTS"))
         kept[start] = f"COMPONENTS {int(kept[start].split()[1]) - 1} ;"

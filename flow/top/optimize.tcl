@@ -29,3 +29,5 @@ puts "Clamp cells kept: [llength [get_cells u_clamp_*]]"
 # Registers whose loads lie far apart along the band (lane resets, step configuration, clamp enable) are
 # copied by placement and setup repair, each copy near its share of the loads.
 set_opt_config -copy_registers any
+
+source [file join [file dirname [info script]] clamps.tcl]
