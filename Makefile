@@ -286,7 +286,7 @@ top-place: $(TOP_RESULTS)/3_place.odb
 
 # Top clock tree, with setup and hold repaired at both corners
 $(TOP)/stamps/cts: FORCE
-	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/lane_clock.tcl flow/top/slack.tcl flow/top/modes.tcl constraints/lmh_top_*.sdc
+	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/lane_clock.tcl flow/top/loader_clock.tcl flow/top/slack.tcl flow/top/modes.tcl constraints/lmh_top_*.sdc
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP)/stamps/cts
 	$(TOP_ORFS) do-cts

@@ -51,6 +51,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -max_slew 60
 export TOP_SDC = $(PROJECT_DIR)/constraints/lmh_top_func.sdc
 export HOLD_SLACK_MARGIN = 10
+# The loader's own clock branch stays within 36 ps of the mean at SS and FF (loader_clock.tcl), under
+# the 41.65 ps (5% of the period) that sign-off allows registers on port paths
+export LOADER_CLOCK_SPREAD_PS = 36
 
 # Routing: signals on M2 to M7, power on M8 and M9
 export MIN_ROUTING_LAYER = M2

@@ -41,6 +41,7 @@ puts [format "Clock tree: %s on %s, %d of %d levels from the root, worse setup s
   [$tap getName] [expr {[llength $path] - 1 - [lsearch $path $tap]}] [expr {[llength $path] - 1}] $worse]
 
 source [file join [file dirname [info script]] lane_clock.tcl]
+source [file join [file dirname [info script]] loader_clock.tcl]
 
 # Port delays count from the mean clock arrival once the tree stands, so the SDC is read again, with
 # the shift and lanes-off modes beside it
