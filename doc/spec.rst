@@ -517,8 +517,8 @@ Floorplan
 Lane
 ~~~~
 
-The lane is a rectangle twice as wide as tall, about 185 x 92 um (see
-Budgets). The four 256x128 SRAMs (16.72 x 84 um, pins on one long edge on
+The lane is a rectangle twice as wide as tall, about 185 x 92 um as planned
+(see Budgets) and 192.83 x 97.74 um as frozen at RTL freeze. The four 256x128 SRAMs (16.72 x 84 um, pins on one long edge on
 M4, obstructions on M1 to M4) stand as full-height columns in two facing
 pairs: heads 0 and 1 west of center, heads 2 and 3 east of center. Each
 pair's pin edges face the products and adder trees of its two heads between
@@ -551,10 +551,10 @@ sits at the center of the north edge. Its 530 pins take 51 um at two M5
 tracks of 48 nm a pin, and about 70 um is reserved for them. AHB-Lite, the
 regulator pins, clocks, resets and scan are also on the north edge center,
 ``hs_*`` is on the west edge and ``res_*`` on the east edge. Signals use M1
-to M7, and power M8 and M9. The die is about 1,590 x 145 um: eight lanes of
-185 um and seven channels of 10 um make 1,550 um, plus the two always-on
-columns and the core margins, and the band adds about 50 um above the 92 um
-lanes (an estimate).
+to M7, and power M8 and M9. The die was planned at about 1,590 x 145 um:
+eight lanes of 185 um and seven channels of 10 um make 1,550 um, plus the
+two always-on columns and the core margins, and the band adds about 50 um
+above the 92 um lanes. With the frozen lane it is 1,654.83 x 149.85 um.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -601,8 +601,9 @@ The grid is therefore a mesh of the widest straps that the rules allow:
        on a 2 um crossing)
      - under 0.1 ohm a crossing
 
-A 25 um pad covers two or three 2 um straps of its own net on M9, so each
-bump feeds 4 to 6 um of M9 width at once, and the mesh spreads its current
+A 25 um pad covers two or three 2 um straps of its own net on M9 for
+``VDD_LANE`` (three or four for ``VSS``, one or two for ``VDD``), so each
+``VDD_LANE`` bump feeds 4 to 6 um of M9 width at once, and the mesh spreads its current
 over a sheet of about 1.2 to 1.8 ohm a square in each direction. For a
 sheet of resistance R fed at a pad of size a and drained over a cell of
 side L around it, the drop is about R I ln(L / a) / (2 pi), here
