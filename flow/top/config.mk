@@ -54,6 +54,8 @@ export HOLD_SLACK_MARGIN = 10
 # The loader's own clock branch stays within 36 ps of the mean at SS and FF (loader_clock.tcl), under
 # the 41.65 ps (5% of the period) that sign-off allows registers on port paths
 export LOADER_CLOCK_SPREAD_PS = 36
+# A lane may be clocked at most 10 ps after the lane west of it, which drives its inputs (lane_clock.tcl)
+export LANE_CLOCK_EAST_LEAD_PS = 10
 
 # Routing: signals on M2 to M7, power on M8 and M9
 export MIN_ROUTING_LAYER = M2

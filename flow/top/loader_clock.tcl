@@ -28,15 +28,20 @@ foreach inst [$block getInsts] {
 }
 if {[llength $registers] < 500} { error "expected some 540 of the loader's registers beside the west pins, found [llength $registers]" }
 
-# Candidate sources: the nets up the tree from the registers' old leaf nets
+# Candidate sources: the nets up the tree from the registers' old leaf nets, those behind an even number
+# of the tree's inverters, since the others carry the other clock edge
+set ancestors {}
 set sources {}
 foreach inst $registers {
   set net [[[$inst findITerm CLK] getNet] getFirstOutput]
+  set inverted 0
   while {$net ne "NULL"} {
     set input [[$net getInst] findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    if {[string match {*INV*} [[[$net getInst] getMaster] getName]]} { set inverted [expr {!$inverted}] }
     set up [$input getNet]
-    if {$up ni $sources} { lappend sources $up }
+    if {$up ni $ancestors} { lappend ancestors $up }
+    if {!$inverted && $up ni $sources} { lappend sources $up }
     set net [$up getFirstOutput]
   }
 }
@@ -107,8 +112,12 @@ for {set group 0} {$group < $groups} {incr group} {
 }
 $trunk setLocation [expr {$sum_x / $groups}] [expr {$sum_y / $groups}]
 
+set source_names [lmap net $sources { $net getName }]
+
 # Old leaves left with no register
-foreach source $sources {
+foreach name [lmap net $ancestors { $net getName }] {
+  set source [$block findNet $name]
+  if {$source eq "NULL"} continue
   foreach iterm [$source getITerms] {
     if {![$iterm isInputSignal]} continue
     set buffer [$iterm getInst]
@@ -122,6 +131,9 @@ foreach source $sources {
     }
   }
 }
+
+# Drop the sources that went with them
+set sources [lmap name $source_names { expr {[set net [$block findNet $name]] ne "NULL" ? $net : [continue]} }]
 $trunk setPlacementStatus PLACED
 detailed_placement
 estimate_parasitics -placement
