@@ -395,6 +395,11 @@ top-image-routed: $(TOP_FINAL)/lmh_top.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(TOP)/lmh_top_west_routed.png RESOLUTION=0.4 AREA="0 0 440 150" \
 	  HIDE_LAYERS="M8 M9 V7 V8" \
 	  EXTRA_LEFS=$(LANE_VIEWS)/lmh_lane.lef PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(TOP)/lmh_top_routed.png RESOLUTION=1.2 HIDE_LAYERS="M8 M9 V7 V8" \
+	  EXTRA_LEFS=$(LANE_VIEWS)/lmh_lane.lef PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(TOP)/lmh_top_west_grid.png RESOLUTION=0.25 AREA="0 0 250 150" \
+	  HIDE_LAYERS="M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6" \
+	  EXTRA_LEFS=$(LANE_VIEWS)/lmh_lane.lef PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/image.tcl
 
 # Cells of a built level by kind at each stage, from synthesis to the final database. The targets read
 # the build as it stands and rebuild nothing. Stages that keep only a database get a DEF in CELL_GROWTH.
