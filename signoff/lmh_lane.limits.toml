@@ -38,3 +38,8 @@ max = 3
 [[goal]]
 figure = "bench_merge_latency_cycles"
 max = 4
+
+# Outline at RTL freeze: 53% utilization in a 2:1 core with its margin, 192.83 x 97.74 um
+[[goal]]
+figure = "die_area_um2"
+max = 18848
