@@ -727,10 +727,10 @@ lane), and 509 on scan links.
 
 The plan at synthesis rounds the counts at RTL freeze up. The plan after
 routing adds the growth measured above and rounds up again: 29,000 + 4,721
-is about 34,000 for the lane. For the top, 20,500 + 10,764 is 31,264, and
-the hidden-state inputs still miss hold by a few picoseconds, so room is
-kept for the 612 hold buffers that a hold ECO at FF added in trial, which
-makes about 32,000.
+is about 34,000 for the lane. For the top, 20,500 + 10,764 is 31,264, which
+rounds up to 32,000. Top route 7 goes over it by 978 cells (32,978),
+nearly all of them hold buffers (6,574 inserted against 4,974 on route 5),
+which its run record explains.
 
 Lane utilization is (standard cells + macros) / core, 53% at RTL freeze.
 The macros take 4 x 16.72 x 84 + 6.08 x 11.2 = 5,686 um2. At about

@@ -59,6 +59,11 @@ top route 5, ECO 1       sign-off        +26.4     0          -4.5      0       
 top sign-off 3           SIGNOFF FAIL    +26.4     0          -4.5      0         0        155,381     `Top sign-off record 3`_
 top route 6 (trial)      global route    -0.3      -0.3       -25.7     0         n/a      n/a         `Top sign-off record 3`_
 top route 5, ECO 2       slack (trial)   -7.0      n/a        +3.4      0         not run  n/a         `Top sign-off record 3`_
+top route 7b (trial)     global route    -121.5    -11,430.2  -24.2     n/a       n/a      n/a         `Top route record 7`_
+top route 7d, ECO        ECO (flow)      +1.5      0          +12.8     0         not run  155,574     `Top route record 7`_
+top route 7f, ECO        ECO (flow)      +15.0     0          +13.1     0         not run  155,796     `Top route record 7`_
+top route 7g, ECO        slack run       +22.1     0          +12.6     0         not run  155,596     `Top route record 7`_
+top route 7h, ECO        slack run       +17.1     0          +13.7     0         not run  155,527     `Top route record 7`_
 =======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
 
 Clock-tree and global-route rows at the top give the flow's own timing on estimated parasitics, with
@@ -80,6 +85,11 @@ lane synthesis and placement 2 at ``15c1235``, lane route 1 to 3 before ``45c4b7
 ``9522bee``, top placements 1 to 9 before ``82bceee``, top placement 10 before ``21f1d8a``, 11 at
 ``21f1d8a``, 12 at ``eab637a``, and top placement 13 and top route 1 before ``18704f2``.
 
+Top route 7 was built on the working tree of each commit that landed its change: 7d before
+``e34e8cb``, 7g at ``a54c05c`` and 7h at ``42035f6``, the others as trials between them (the record
+gives each). Its figures are the flow's after its ECO, and the sign-off command's for the two slack
+runs.
+
 The IR maps ``ir_lmh_top_VDD.png``, ``ir_lmh_top_VDD_LANE.png`` and ``ir_lmh_top_VSS.png`` were drawn
 by ``make ir-maps`` from top sign-off 3 (``20a5db4``) and, inside the lanes, lane sign-off 7
 (``677258f``).
@@ -99,3 +109,4 @@ count as macros.
 .. _Top route record 2: top-route-2.rst
 .. _Top sign-off record: top-signoff-2.rst
 .. _Top sign-off record 3: top-signoff-3.rst
+.. _Top route record 7: top-route-7.rst

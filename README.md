@@ -7,43 +7,70 @@ returns for each head the eight best tokens with their log-probabilities and the
 An always-on top (`lmh_top`) drives eight copies of one hardened lane partition (`lmh_lane`) on an
 externally switched rail.
 
-![The lane after placement](runs/lmh_lane_placed.png)
+![The routed top, route 7h: eight lanes in a row and the band of the top's own rows above them](runs/lmh_top_route7.png)
 
-**Status.** The engine is not signed off as a whole. The RTL is frozen at commit `677258f`. The lane
-(`lmh_lane`) gives SIGNOFF PASS in its own full sign-off run on that RTL (`runs/lane-signoff-3.rst`). The
-top (`lmh_top`) with its eight lanes is routed, streamed to GDS and repaired by an ECO stage after
-routing, and the layout that the committed flow builds (top route 5) has had a whole sign-off run (top
-sign-off 3, `runs/top-signoff-3.rst`). Its misses are hold at FF on the hidden-state inputs by 4.5 ps,
-where sign-off's parasitics and the flow's disagree by 24 ps, and the static drop of the switched rail
-`VDD_LANE` and of `VSS`, 4.9% and 4.3% against the top's 1.8%. Every other check passed, and flat
-timing of the top with all eight lanes is met in every mode and corner. The lane width `LANE_WEIGHTS`
-is 4, the width whose cell count came nearest the specification's estimate (`runs/lane-width.rst`).
-Figures below come from the runs named in `runs/README.rst`, each with its commit. Every known miss is
-listed in `signoff/pending`.
+**Status.** The engine is not signed off. The RTL is frozen at commit `677258f`. The lane (`lmh_lane`)
+gives SIGNOFF PASS in its own full sign-off run on that RTL (lane sign-off 7, `runs/lane-signoff-3.rst`).
+The top (`lmh_top`) with its eight lanes is routed, streamed to GDS and repaired by an ECO stage after
+routing. Its last whole sign-off run (top sign-off 3, on route 5) failed on hold at FF on the
+hidden-state inputs and on the static drop of `VDD_LANE` and `VSS`. Route 7 (`runs/top-route-7.rst`)
+takes both at their cause, with a new grid over the lanes and a clock branch of the loader's own, and
+puts each clamp beside its lane pin with no top cell before it; its sign-off runs so far cover slack,
+electrical, clocks and IR only (below). Flat timing of the top with its eight lanes misses on route 7,
+and no whole `make signoff` from a clean checkout has been run. The lane width `LANE_WEIGHTS` is 4
+(`runs/lane-width.rst`). Figures below come from the runs named in `runs/README.rst`, each with its
+commit. Every known miss of a sign-off check is listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, core clock 833 ps | slack >= 0 | lane +20.7 ps; top +26.4 ps | lane sign-off 7; top sign-off 3 |
-| Hold at SS and FF | slack >= 0 | lane +4.9 ps (FF); top -4.5 ps (FF, 114 hidden-state inputs) | lane sign-off 7; top sign-off 3 |
-| Shift mode (10 ns) | slack >= 0 | lane +6.73 ns setup; top setup met, hold -4.5 ps on the hidden-state inputs | lane sign-off 7; top sign-off 3 |
-| Flat timing, top with eight lanes | slack >= 0 | met in every mode and corner, func SS +4.7 ps setup, FF +9.1 ps hold | flat timing of top route 5 |
-| SLVT share | at most 32% of cells | lane 2.7%, top 9.0% | lane route 4; top route 5 |
-| Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.42%; top `VDD` 1.00%, `VDD_LANE` 4.91%, `VSS` 4.34% | lane sign-off 7; top sign-off 3 |
+| Setup at SS, core clock 833 ps | slack >= 0 | lane +20.7 ps; top +17.1 ps | lane sign-off 7; top route 7h, slack run |
+| Hold at SS, TT and FF | slack >= 0 | lane +4.9 ps (FF); top +13.7 ps (FF) | lane sign-off 7; top route 7h, slack run |
+| Shift mode (10 ns) | slack >= 0 | lane +6.73 ns setup; top +617.7 ps setup, hold as above | lane sign-off 7; top route 7h, slack run |
+| Flat timing, top with eight lanes | slack >= 0 | **missed**: func SS setup -23.1 ps (`hs_tdata`), FF hold -5.6 ps (`res_tdata`), shift FF hold -6.6 ps; `lanes_off` met | flat timing of top route 7h |
+| SLVT share | at most 32% of cells | lane 2.7%, top 9.6% | lane route 4; top route 7h |
+| Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.42%; top `VDD_LANE` 1.21% and `VSS` 1.06% by our own run of sign-off's solver on route 7's grid; by sign-off on route 5's grid `VDD` 1.00%, `VDD_LANE` 4.91%, `VSS` 4.34% | lane sign-off 7; `make top-ir-split` on route 7; top sign-off 3 |
+| Isolation: cells before a clamp or between two lanes | none | 0 and 0 (route 5: 352 and 198) | `make top-check` on top route 7h |
 | Lane utilization at RTL freeze | 53% | 53.0% at synthesis, 58.4% routed | lane sign-off 7 |
-| Channels between lanes | at most 12 um | 9.97 to 10.01 um | top route 5 |
+| Channels between lanes | at most 12 um | 9.97 to 10.01 um | top route 7h |
 | Hidden-state chain latency | at most 3 cycles | 2 | lane testbench, latency |
 | Merge latency, by slot | at most 4 cycles | 4 | lane testbench, latency |
 | Weight rate, sustained step | at least 99% of 8 x W | 100% | top testbench, workload |
 | Lane power, sustained compute | (input to IR) | 51.5 mW, 33.9 mW of it in the SRAMs | lane sign-off 7 |
-| Lane cells (estimate) | about 25,000 | 28,802 at synthesis, 33,523 routed | lane sign-off 7 |
-| Top cells (estimate) | about 16,000 | 20,038 at synthesis, 31,061 routed (taps and fill aside) | top route 5 |
-| Cells placed in all | about 216,000 | 299,245 routed (8 x 33,523 + 31,061) | as above |
+| Lane cells | about 25,000 (estimate); plan 29,000 at synthesis, 34,000 routed | 28,802 at synthesis, 33,523 routed | lane sign-off 7 |
+| Top cells | about 16,000 (estimate); plan 20,500 at synthesis, 32,000 routed | 20,297 at synthesis, 32,978 routed, **978 over the plan** (taps and fill aside) | top route 7h |
+| Cells placed in all | about 216,000 (estimate); plan 252,500 and 304,000 | 250,713 at synthesis, 301,162 routed (8 x 33,523 + 32,978) | as above |
+
+The plan is the specification's (Budgets, Size), set beside the requirements' estimates; the record
+of the cells that layout adds is `runs/top-cell-growth.rst`. Commits: lane sign-off 7 on `677258f`,
+top route 7h and its slack run on `42035f6`, top sign-off 3 on `20a5db4`.
 
 The top's timing rests on the lane's Liberty written from the routed lane, and every SRAM figure on
-the kit's typical-only SRAM Liberty, so those figures are estimates. The IR figures include the SRAM
-Liberty's own clock power on top of the specification's SRAM power, so they are conservative.
+the kit's typical-only SRAM Liberty, so those figures are estimates. The lane's Liberty reads setup on
+17 inputs up to 6.1 ps short of the routed lane's own timing at large input slew (`make
+lane-model-check`, which fails on it). The IR figures include the SRAM Liberty's own clock power on top
+of the specification's SRAM power, so they are conservative.
+
+## What is signed off and what is open
+
+Signed off: the lane (`lmh_lane`), by lane sign-off 7 on the frozen RTL (`677258f`), SIGNOFF PASS.
+
+Not signed off: the top (`lmh_top`) and so the engine. On top route 7h (`42035f6`) the sign-off
+command's slack check passes every item in every mode and its electrical check passed on route 7g;
+the open items are:
+
+* No whole sign-off run of route 7 yet, and no `make signoff` from a clean checkout. Its IR, clock,
+  DRC, LVS and the other layout checks last ran on route 5 (top sign-off 3).
+* Static IR at sign-off on the new grid: not reached in this session. Our own run of the same solver
+  on route 7's grid reads `VDD_LANE` 1.21% and `VSS` 1.06% against 1.8% (`signoff/pending`).
+* Flat timing of the top with its eight lanes misses by 23.1 ps (setup at SS on `hs_tdata`) and by
+  5.6 to 6.6 ps (hold at FF on `res_tdata`), because the lanes' registers are clocked 31 to 36 ps
+  after the top's and flat timing counts the port budgets from the mean of both.
+* The lane's Liberty reads setup on 17 inputs up to 6.1 ps optimistic at large input slew (`make
+  lane-model-check`).
+* The top's routed cell count is 978 over the plan.
+* Mutants that the testbenches do not catch: lane 14, 95, 102 and top 109 (`runs/top-signoff-3.rst`).
 
 ## Layout of the repository
 
@@ -90,7 +117,10 @@ project, each seen to fail on a bad input:
 | Scan shift through every chain of the final netlists, `pwr_lane_req` held high, clamps closed on unpowered lanes | `make scan-sim` |
 | Flat timing of the top with its eight lanes, every mode at SS and FF | `make flat-timing`, `make test-flat-timing` |
 | Four-state power cycle on the final netlists: lanes corrupted while off, no top output unknown, the next step at H = 256 matching the model | `make power-cycle-sim` |
-| Channels between lanes, the top's SLVT share, and the clamp structure (one clamp gate on every lane output that reaches the top, driven by the clamp enable, in the top's rows) | `make top-check` |
+| Channels between lanes, the top's SLVT share, and the clamp structure (one clamp gate on every lane output that reaches the top, driven by the clamp enable, in the top's rows, with no top cell before it or on a net from lane to lane) | `make top-check` |
 | The UPF against the top's netlist | `make upf-check` |
 | IR maps of `VDD`, `VDD_LANE` and `VSS` from the sign-off runs' reports, the lanes' own drop added inside them | `make ir-maps` |
+| Static drop of `VDD_LANE` and `VSS` on the top's floorplan grid, fed at the bumps, with and without the lane pins' resistance | `make top-ir-split` |
+| The lane's Liberty against the routed lane's own timing at each corner, every arc within 3 ps | `make lane-model-check` |
+| Cells that layout adds at each stage, by kind | `make top-cell-growth`, `make lane-cell-growth` |
 | Reference model against float64 | `python3 -m unittest discover -s model/tests -t model` |
