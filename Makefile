@@ -527,6 +527,14 @@ scan-sim:
 	  $(PYTHON) scripts/scan_sim.py $(SIM_PLATFORM) $(SCAN_NETLISTS) --out $(SIM_CHECKS)/scan --broken $$broken || exit 1; \
 	done
 
+# Mutants that survive the lane's testbenches, proved equivalent to the RTL, and caught ones that the
+# same settings must show different
+MUTANT_PROOFS = $(BUILD)/mutants
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	$(PYTHON) scripts/mutant_proof.py --out $(MUTANT_PROOFS)
+
 # The top's channels, SLVT share and clamp structure on its final layout
 KIT_LEFS = $(addprefix --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
 
@@ -630,7 +638,7 @@ handoff: lane-views lane-spef top-spef top-lef $(LANE_FINAL)/lmh_lane.def $(LANE
 signoff:
 	@failed=; \
 	for target in lane-signoff top-signoff lane-final-check scan-sim reset-sim flat-timing test-flat-timing \
-	              power-cycle-sim top-check upf-check ir-maps handoff; do \
+	              power-cycle-sim top-check upf-check ir-maps mutant-proofs handoff; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

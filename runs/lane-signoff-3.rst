@@ -45,5 +45,6 @@ What was not checked
 --------------------
 
 The lane's coverage misses seven lines, four of them in the fused multiply-add's zero test of its first
-operand, which we argue no input reaches. The two surviving control mutants are the same as in run 5.
+operand, which we argued no input reaches. That argument was wrong: an incoming s word between
+2^-63 and 2^-62 reaches it (Surviving mutants of the lane, in ``mutant-proofs.rst``). The two surviving control mutants are the same as in run 5.
 Timing through the SRAMs rests on their typical-only Liberty with a 10% derate, and is an estimate.

@@ -70,7 +70,10 @@ the open items are:
 * The lane's Liberty reads setup on 17 inputs up to 6.1 ps optimistic at large input slew (`make
   lane-model-check`).
 * The top's routed cell count is 978 over the plan.
-* Mutants that the testbenches do not catch: lane 14, 95, 102 and top 109 (`runs/top-signoff-3.rst`).
+* Mutants that the testbenches do not catch: lane 95 is proved equivalent from reset and lane 14
+  under the interface's step order (`make mutant-proofs`, `runs/mutant-proofs.rst`); lane 102 and top
+  109 change an output only after inputs that the interface rules out, for which the specification
+  defines no result, so no test written from it can catch them.
 
 ## Layout of the repository
 
@@ -123,4 +126,5 @@ project, each seen to fail on a bad input:
 | Static drop of `VDD_LANE` and `VSS` on the top's floorplan grid, fed at the bumps, with and without the lane pins' resistance | `make top-ir-split` |
 | The lane's Liberty against the routed lane's own timing at each corner, every arc within 3 ps | `make lane-model-check` |
 | Cells that layout adds at each stage, by kind | `make top-cell-growth`, `make lane-cell-growth` |
+| Surviving mutants of the lane proved equivalent to the RTL by k-induction (lane 95 from reset, lane 14 under the interface's step order), and caught mutants that the same settings must show different | `make mutant-proofs` |
 | Reference model against float64 | `python3 -m unittest discover -s model/tests -t model` |
