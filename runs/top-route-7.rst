@@ -173,6 +173,9 @@ stream's outputs (hold at FF, ``res_tdata[40]``). Flat timing counts the port bu
 clock arrival of all registers, and the lanes' 45,216 registers sit 31 ps (SS) to 36 ps (FF) behind
 the top's, where sign-off counts from the top's own registers. The loader is now balanced to the
 top's mean, so the flat view sees it that much early. 7g, whose lanes were all delayed to the latest
-one, missed flat setup by 71.4 ps. Bringing the lanes' registers to the top's mean is the next step;
-it takes a repeated clock path for the lanes like the loader's, since moving their leaves up the tree
-found no faster net.
+one, missed flat setup by 71.4 ps. Bringing the lanes' registers to the top's mean is the next step.
+Moving their leaves up the tree found no faster net. A trial that put two buffers ahead of the top's
+own tree instead, after the lanes' clock gate, stopped at global route on setup (-56.8 ps inside the
+result unit's log stage, -52.3 ps from the gate's enable register into the gate, now clocked that
+much later); it is not in the flow. A repeated clock path for the lanes like the loader's is left to
+try.
