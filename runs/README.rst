@@ -91,8 +91,9 @@ gives each). Its figures are the flow's after its ECO, and the sign-off command'
 runs.
 
 The IR maps ``ir_lmh_top_VDD.png``, ``ir_lmh_top_VDD_LANE.png`` and ``ir_lmh_top_VSS.png`` were drawn
-by ``make ir-maps`` from top sign-off 3 (``20a5db4``) and, inside the lanes, lane sign-off 7
-(``677258f``).
+by ``scripts/ir_map.py`` (as ``make ir-maps`` calls it) from the IR run of top route 7h (``42035f6``)
+and, inside the lanes, lane sign-off 7 (``677258f``); those named ``_route5`` from top sign-off 3
+(``20a5db4``).
 
 Synthesis figures in parentheses are the synthesis tool's own estimate of the layout. Areas are the
 placed design (cells and macros), or for synthesis the netlist with its macros; at the top the lanes

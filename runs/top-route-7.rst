@@ -130,10 +130,10 @@ Build  Change                                                Setup SS     Hold F
 Sign-off on route 7
 -------------------
 
-Two runs of the sign-off command were made, each on the layout that the flow built at the time:
-``--only slack,electrical,clocks,ir`` on 7g (commit ``a54c05c``) and ``--only slack,electrical,clocks``
-on 7h (commit ``42035f6``), each with its own output folder. Their timing, from each mode's and
-corner's report:
+Three runs of the sign-off command were made, each with its own output folder:
+``--only slack,electrical,clocks,ir`` on 7g (commit ``a54c05c``, its IR part not reached when 7h
+superseded it), ``--only slack,electrical,clocks`` on 7h (commit ``42035f6``, 2 h 6 min) and
+``--only ir`` on 7h (35 min to its last rail). Their timing, from each mode's and corner's report:
 
 ==================  ==============  ==============
 Worst slack (ps)    7g              7h
@@ -151,10 +151,43 @@ Every one of the 51 slack items passed in every mode. On 7g the worst setup path
 input (``hs_tdata[141]`` to ``u_hs_loader.beat[141]``), and the hidden-state inputs no longer appear
 among the worst hold paths at any corner; on 7h the worst setup path is the weight port
 (``w_data[264]`` to ``u_weight_spine.pin_data[264]``) and the worst hold path lies inside the result
-unit. A timing session of our own at FF with 7h's sign-off parasitics reads the worst hidden-state
+unit. The clocks check passed all 24 items on 7h, the loader's registers among the port registers
+within 5% of the period of the mean. A timing session of our own at FF with 7h's sign-off parasitics reads the worst hidden-state
 hold at +25.8 ps (``beat[16]``, one of the three beat registers that placement put east of the west
-pins) and their worst setup at SS at +34.3 ps. The electrical check passed all 19 items on 7g. The
-slack check failed only on the pending row, which no longer covers any miss, and the row is removed.
+pins) and their worst setup at SS at +34.3 ps. The slack check failed only on the pending row, which
+no longer covers any miss, and the row is removed.
+
+The electrical check passed all 19 items on 7g, but 16 of 19 on 7h: at SS, in all three modes, 7
+pins are over the 320 ps slew limit by up to 8.2 ps, all on one net (``rebuffer1262`` driving six
+rebuffers)::
+
+  rebuffer1303/A                          0.320000    0.328166   -0.008166 (VIOLATED)
+  rebuffer7656/A                          0.320000    0.328155   -0.008155 (VIOLATED)
+
+The ECO holds slews 20 ps under the limit by the flow's extraction, which read this net 28 ps faster
+than sign-off's. The net is listed in ``signoff/pending``; the next build needs a wider margin or a
+repair of that net on sign-off's parasitics.
+
+The static drop on route 7h by the sign-off command, against 1.8% at the top:
+
+========  ==============  =================================  ==============
+Rail      Route 7h        Worst place                        Top sign-off 3
+========  ==============  =================================  ==============
+VDD       0.83% (5.8 mV)  clkbuf_9_8__f_core_clk (1396, 127)  1.00%
+VDD_LANE  1.18% (8.3 mV)  u_lane5                            4.91%
+VSS       1.03% (7.2 mV)  u_lane7                            4.34%
+========  ==============  =================================  ==============
+
+Our estimate on the floorplan (``make top-ir-split``) read 1.21% and 1.06%. The maps are redrawn
+from this run: ``make ir-maps`` could not rebuild the voltage along the lanes' pins from the new
+grid's segment currents, so each lane cell carries the lane's one value from the top's report, the
+larger, plus its own drop; the worst lane cell reads 11.0 mV (1.58%) against the 2.4% of both levels.
+
+.. image:: ir_lmh_top_VDD_LANE.png
+
+.. image:: ir_lmh_top_VSS.png
+
+.. image:: ir_lmh_top_VDD.png
 
 Own checks on 7h: ``make top-check`` passes (0 top cells before a clamp, 0 on a net from lane to lane,
 channels 9.966 to 10.014 um, SLVT 9.6%), ``make upf-check``, ``make scan-sim`` and ``make

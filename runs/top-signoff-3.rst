@@ -90,11 +90,11 @@ the worst lane cell reads 35.4 mV (5.05%) on ``VDD_LANE`` and 30.9 mV (4.42%) on
 2.4% for both levels. On ``VSS`` the top's own cells also reach 24.6 mV (3.51%) in the always-on
 column east of lane 7, against 1.8%.
 
-.. image:: ir_lmh_top_VDD.png
+.. image:: ir_lmh_top_VDD_route5.png
 
-.. image:: ir_lmh_top_VDD_LANE.png
+.. image:: ir_lmh_top_VDD_LANE_route5.png
 
-.. image:: ir_lmh_top_VSS.png
+.. image:: ir_lmh_top_VSS_route5.png
 
 The crossings check passed all 12 items with power-good's scan-mode leg listed, the rule deck ran on
 498 of the die's 2,490 windows and found nothing beyond the rules that stock blocks break too, and

@@ -16,7 +16,8 @@ routing. Its last whole sign-off run (top sign-off 3, on route 5) failed on hold
 hidden-state inputs and on the static drop of `VDD_LANE` and `VSS`. Route 7 (`runs/top-route-7.rst`)
 takes both at their cause, with a new grid over the lanes and a clock branch of the loader's own, and
 puts each clamp beside its lane pin with no top cell before it; its sign-off runs so far cover slack,
-electrical, clocks and IR only (below). Flat timing of the top with its eight lanes misses on route 7,
+electrical, clocks and IR only, and pass all but the slew items at SS (7 pins in each mode, below).
+Flat timing of the top with its eight lanes misses on route 7,
 and no whole `make signoff` from a clean checkout has been run. The lane width `LANE_WEIGHTS` is 4
 (`runs/lane-width.rst`). Figures below come from the runs named in `runs/README.rst`, each with its
 commit. Every known miss of a sign-off check is listed in `signoff/pending`.
@@ -30,7 +31,7 @@ commit. Every known miss of a sign-off check is listed in `signoff/pending`.
 | Shift mode (10 ns) | slack >= 0 | lane +6.73 ns setup; top +617.7 ps setup, hold as above | lane sign-off 7; top route 7h, slack run |
 | Flat timing, top with eight lanes | slack >= 0 | **missed**: func SS setup -23.1 ps (`hs_tdata`), FF hold -5.6 ps (`res_tdata`), shift FF hold -6.6 ps; `lanes_off` met | flat timing of top route 7h |
 | SLVT share | at most 32% of cells | lane 2.7%, top 9.6% | lane route 4; top route 7h |
-| Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.42%; top `VDD_LANE` 1.21% and `VSS` 1.06% by our own run of sign-off's solver on route 7's grid; by sign-off on route 5's grid `VDD` 1.00%, `VDD_LANE` 4.91%, `VSS` 4.34% | lane sign-off 7; `make top-ir-split` on route 7; top sign-off 3 |
+| Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.42%; top `VDD` 0.83%, `VDD_LANE` 1.18%, `VSS` 1.03% (route 5's grid: 1.00%, 4.91%, 4.34%) | lane sign-off 7; top route 7h, IR run; top sign-off 3 |
 | Isolation: cells before a clamp or between two lanes | none | 0 and 0 (route 5: 352 and 198) | `make top-check` on top route 7h |
 | Lane utilization at RTL freeze | 53% | 53.0% at synthesis, 58.4% routed | lane sign-off 7 |
 | Channels between lanes | at most 12 um | 9.97 to 10.01 um | top route 7h |
@@ -57,13 +58,13 @@ of the specification's SRAM power, so they are conservative.
 Signed off: the lane (`lmh_lane`), by lane sign-off 7 on the frozen RTL (`677258f`), SIGNOFF PASS.
 
 Not signed off: the top (`lmh_top`) and so the engine. On top route 7h (`42035f6`) the sign-off
-command's slack check passes every item in every mode and its electrical check passed on route 7g;
-the open items are:
+command's slack, clock and IR checks pass (static drop 0.83%, 1.18% and 1.03% of `VDD`, `VDD_LANE`
+and `VSS`); the open items are:
 
 * No whole sign-off run of route 7 yet, and no `make signoff` from a clean checkout. Its IR, clock,
   DRC, LVS and the other layout checks last ran on route 5 (top sign-off 3).
-* Static IR at sign-off on the new grid: not reached in this session. Our own run of the same solver
-  on route 7's grid reads `VDD_LANE` 1.21% and `VSS` 1.06% against 1.8% (`signoff/pending`).
+* The electrical check on route 7h: 7 pins over the 320 ps slew limit at SS by up to 8.2 ps, all on
+  one net that the flow's extraction read 28 ps faster (`signoff/pending`); route 7g passed it.
 * Flat timing of the top with its eight lanes misses by 23.1 ps (setup at SS on `hs_tdata`) and by
   5.6 to 6.6 ps (hold at FF on `res_tdata`), because the lanes' registers are clocked 31 to 36 ps
   after the top's and flat timing counts the port budgets from the mean of both.
@@ -122,7 +123,7 @@ project, each seen to fail on a bad input:
 | Four-state power cycle on the final netlists: lanes corrupted while off, no top output unknown, the next step at H = 256 matching the model | `make power-cycle-sim` |
 | Channels between lanes, the top's SLVT share, and the clamp structure (one clamp gate on every lane output that reaches the top, driven by the clamp enable, in the top's rows, with no top cell before it or on a net from lane to lane) | `make top-check` |
 | The UPF against the top's netlist | `make upf-check` |
-| IR maps of `VDD`, `VDD_LANE` and `VSS` from the sign-off runs' reports, the lanes' own drop added inside them | `make ir-maps` |
+| IR maps of `VDD`, `VDD_LANE` and `VSS` from the sign-off runs' reports, the lanes' own drop added inside them (runs/ir_lmh_top_*.png) | `make ir-maps` |
 | Static drop of `VDD_LANE` and `VSS` on the top's floorplan grid, fed at the bumps, with and without the lane pins' resistance | `make top-ir-split` |
 | The lane's Liberty against the routed lane's own timing at each corner, every arc within 3 ps | `make lane-model-check` |
 | Cells that layout adds at each stage, by kind | `make top-cell-growth`, `make lane-cell-growth` |
