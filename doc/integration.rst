@@ -703,6 +703,31 @@ within 2 ps. Flat timing of the top does not use the model, and it is met.
 Open items
 ----------
 
-The items that are not yet signed off are listed with their figures in the
-status paragraph of the README and in the sign-off pending list
-(``signoff/pending``).
+The lane is signed off (lane sign-off 7, on the frozen RTL). The top, and so
+the engine, is not. On top route 7h the sign-off command's slack, clock and
+IR checks pass (static drop of ``VDD`` 0.83%, ``VDD_LANE`` 1.18% and
+``VSS`` 1.03% against 1.8%), and these items are open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Figure
+   * - Slew at SS
+     - 7 pins on one net over the 320 ps limit by up to 8.2 ps, in every
+       mode (``signoff/pending``)
+   * - Flat timing of the top with its eight lanes
+     - setup at SS -23.1 ps on ``hs_tdata``, hold at FF -5.6 ps on
+       ``res_tdata`` and -6.6 ps in shift mode, because the lanes' registers
+       are clocked 31 to 36 ps after the top's
+   * - The lane's timing model
+     - setup on 17 inputs up to 6.1 ps optimistic at large input slew
+   * - Sign-off of the whole layout
+     - no whole sign-off run of route 7 yet; DRC, LVS and the other layout
+       checks last passed on route 5
+   * - Hand-off views
+     - not yet built from the signed-off layout; the top's LEF and
+       parasitics have no check of their own
+
+The README and ``signoff/pending`` carry the same list as the runs move on.
