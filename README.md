@@ -45,7 +45,8 @@ commit. Every known miss of a sign-off check is listed in `signoff/pending`.
 
 The plan is the specification's (Budgets, Size), set beside the requirements' estimates; the record
 of the cells that layout adds is `runs/top-cell-growth.rst`. Commits: lane sign-off 7 on `677258f`,
-top route 7h and its slack run on `42035f6`, top sign-off 3 on `20a5db4`.
+top route 7h with its slack and IR runs, its flat timing and our own checks on `42035f6`, top sign-off 3
+on `20a5db4`.
 
 The top's timing rests on the lane's Liberty written from the routed lane, and every SRAM figure on
 the kit's typical-only SRAM Liberty, so those figures are estimates. The lane's Liberty reads setup on
