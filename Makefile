@@ -343,8 +343,10 @@ top-gds: $(TOP_FINAL)/lmh_top.gds
 
 # The whole sign-off run of the top, after the lane's, in its own folder
 TOP_SIGNOFF_OUT ?= $(BUILD)/signoff/lmh_top
+# It runs beside the project's checks in make signoff, so it takes fewer cores than the machine has
+TOP_SIGNOFF_JOBS ?= 8
 top-signoff: $(TOP_FINAL)/lmh_top.def $(TOP_FINAL)/lmh_top.gds
-	signoff run $(TOP_SIGNOFF) -j $(THREADS) --out $(TOP_SIGNOFF_OUT)
+	signoff run $(TOP_SIGNOFF) -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT)
 
 top-congestion: $(TOP_RESULTS)/3_place.odb
 	ODB=$< PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 REPORT=$(TOP)/congestion.rpt \
@@ -634,12 +636,32 @@ handoff: lane-views lane-spef top-spef top-lef $(LANE_FINAL)/lmh_lane.def $(LANE
 	$(LANE_MODEL_CHECK)
 
 # Every level from a clean checkout to GDS, the sign-off command at each level, then the project's own
-# checks. Each part runs even when an earlier one fails, and the target fails if any did.
+# checks. Each part runs even when an earlier one fails, and the target fails if any did. Parts that
+# share no files run side by side: the lane's sign-off beside the top's layout, and the project's checks
+# beside the top's sign-off run. The IR maps read both sign-off runs, so they come last. Each part's
+# output goes to its own log in $(SIGNOFF_PARTS), and its last lines to this target's output.
+SIGNOFF_PARTS = $(BUILD)/signoff-parts
+SIGNOFF_LANE_BUILD = lane-final lane-gds lane-views
+SIGNOFF_TOP_BUILD = top-final top-gds
+SIGNOFF_LANE = lane-signoff lane-final-check
+SIGNOFF_TOP = top-signoff
+SIGNOFF_CHECKS = scan-sim reset-sim flat-timing test-flat-timing power-cycle-sim top-check upf-check mutant-proofs handoff
+SIGNOFF_LAST = ir-maps
+
 signoff:
-	@failed=; \
-	for target in lane-signoff top-signoff lane-final-check scan-sim reset-sim flat-timing test-flat-timing \
-	              power-cycle-sim top-check upf-check ir-maps mutant-proofs handoff; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	@rm -rf $(SIGNOFF_PARTS); mkdir -p $(SIGNOFF_PARTS); \
+	run() { for target in "$$@"; do \
+	  echo "make signoff: $$target started at $$(date -u +%H:%M:%S)"; \
+	  if $(MAKE) --no-print-directory $$target > $(SIGNOFF_PARTS)/$$target.log 2>&1; then verdict=passed; \
+	  else verdict=FAILED; echo $$target >> $(SIGNOFF_PARTS)/failed; fi; \
+	  case $$target in *-signoff) lines=45;; *) lines=6;; esac; \
+	  { echo "make signoff: $$target $$verdict at $$(date -u +%H:%M:%S); its last lines:"; \
+	    tail -n $$lines $(SIGNOFF_PARTS)/$$target.log | sed 's/^/  /'; } > $(SIGNOFF_PARTS)/$$target.tail; \
+	  cat $(SIGNOFF_PARTS)/$$target.tail; \
+	done; }; \
+	run $(SIGNOFF_LANE_BUILD); \
+	run $(SIGNOFF_LANE) & run $(SIGNOFF_TOP_BUILD); wait; \
+	run $(SIGNOFF_TOP) & run $(SIGNOFF_CHECKS); wait; \
+	run $(SIGNOFF_LAST); \
+	if [ -s $(SIGNOFF_PARTS)/failed ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_PARTS)/failed); exit 1; fi; \
 	echo "make signoff: every level and check passed"

@@ -18,6 +18,22 @@ foreach mode {func shift lanes_off} {
   set_mode $mode
   set_max_transition 300 [current_design]
 }
+
+# Every mode holds scan_en and scan_mode constant, so no mode gave their fanout trees a slew, and the
+# repair never saw them; sign-off judges those nets too and read 328.2 ps at SS on one net of the
+# scan_en tree of top route 7h (an INVx1 driving six inverters). A fourth mode, the functional SDC with
+# both ports free and every path false, gives the repair their slews and loads at SS and times nothing.
+# On route 7h's database it read that net at 328.1 ps with sign-off's parasitics, as sign-off did, and the
+# repair then gave its driver and two others on the trees the SLVT flavour (240 ps).
+read_sdc -mode scan_trees [file join $::env(PROJECT_DIR) constraints lmh_top_func.sdc]
+define_scene scan_trees_slow -mode scan_trees -liberty $::env(SLOW_LIB_FILES)
+set_mode scan_trees
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_false_path -from [all_inputs]
+set_false_path -from [all_clocks]
+set_max_transition 300 [current_design]
+
 set_mode func
 source $::env(TOOL_ROUTED_REPAIR_TCL)
 

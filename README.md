@@ -105,8 +105,10 @@ each level are separate make targets (`lane-synth`, `lane-place`, `top-place` an
 from their saved databases. `build/` is a work folder and is never committed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on the lane
-and then on the top, and runs every check of our own below; it takes several hours, mostly in the top's
-sign-off run, and its failures are the next work. `make handoff` collects the hand-off views (GDS, LEF,
+and on the top, and runs every check of our own below; it takes several hours, mostly in the top's
+sign-off run, and its failures are the next work. Parts that share no files run side by side (the lane's
+sign-off beside the top's layout, our checks beside the top's sign-off run); each part's log is in
+`build/signoff-parts/`, and its last lines are printed as it ends. `make handoff` collects the hand-off views (GDS, LEF,
 Liberty, netlists, SPEF, SDC and UPF) in `build/handoff/`.
 
 ## Checks of our own
