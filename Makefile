@@ -197,9 +197,11 @@ test-clock-check: $(LANE_RESULTS)/3_place.odb
 	grep -q "has no clock through a built tree" $(LANE)/clock_tree_placed.rpt
 
 # The whole sign-off run of the lane, in its own folder
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 LANE_SIGNOFF_OUT ?= $(BUILD)/signoff/lmh_lane
 lane-signoff: $(LANE_FINAL)/lmh_lane.def $(LANE_FINAL)/lmh_lane.gds
-	signoff run $(LANE_SIGNOFF) -j $(THREADS) --out $(LANE_SIGNOFF_OUT)
+	signoff run $(LANE_SIGNOFF) -j $(THREADS) --out $(LANE_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Lane views for the top: LEF and one Liberty a corner, each from its own session
 
@@ -346,7 +348,7 @@ TOP_SIGNOFF_OUT ?= $(BUILD)/signoff/lmh_top
 # It runs beside the project's checks in make signoff, so it takes fewer cores than the machine has
 TOP_SIGNOFF_JOBS ?= 8
 top-signoff: $(TOP_FINAL)/lmh_top.def $(TOP_FINAL)/lmh_top.gds
-	signoff run $(TOP_SIGNOFF) -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT)
+	signoff run $(TOP_SIGNOFF) -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 top-congestion: $(TOP_RESULTS)/3_place.odb
 	ODB=$< PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 REPORT=$(TOP)/congestion.rpt \
