@@ -504,12 +504,47 @@ with the lanes' registers moves the mean. Either moves the reference, and
 the hidden-state inputs have a window of only a few picoseconds between
 hold at FF and setup at SS.
 
+Static drop maps
+----------------
+
+The maps of release 1.0 were drawn by ``make ir-maps`` in the release run
+from the static drop reports of top sign-off 4 and lane sign-off 8, and each
+caption names its run, its commit, the worst figure, its place and the
+limit. Inside each lane cell the map adds the top's drop at the lane's pins
+to the lane's own drop from its run; the caption says where the top's drop
+along a lane's pin shapes could not be rebuilt from the segment currents and
+the lane's one value from the top's report stands in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Rail
+     - Map
+     - Worst
+   * - ``VDD`` (top)
+     - ``runs/ir_lmh_top_VDD.png``
+     - 5.84 mV (0.83%) at ``clkbuf_9_8__f_core_clk``, limit 1.8%
+   * - ``VDD_LANE`` (bumps to every lane cell)
+     - ``runs/ir_lmh_top_VDD_LANE.png``
+     - 11.0 mV (1.58%) at a cell of ``u_lane5``, both levels added, limit
+       2.4%; the top's share 8.3 mV (1.18%)
+   * - ``VSS``
+     - ``runs/ir_lmh_top_VSS.png``
+     - 7.82 mV (1.12%) at a cell of ``u_lane7``, both levels added; the
+       top's share 7.23 mV (1.03%)
+   * - Lane ``VDD`` and ``VSS`` (own run)
+     - ``runs/ir_lmh_lane_VDD.png``, ``runs/ir_lmh_lane_VSS.png``
+     - 2.77 mV (0.40%) and 2.95 mV (0.42%), limit 0.6%
+
 Hand-off views
 --------------
 
 ``make handoff`` takes the views of both levels from their final layouts
 and collects them in ``build/handoff/lmh_lane`` and
-``build/handoff/lmh_top``. Each folder has a ``MANIFEST`` that lists every
+``build/handoff/lmh_top``. In release 1.0 every view below was made by the
+release run (``make signoff`` on a clean checkout of ``cd584ec``), which
+also ran each check named beside it. Each folder has a ``MANIFEST`` that lists every
 file with its size and the make target that wrote it. The views are only as
 current as the last layout run of each level, and make rebuilds a level
 first if its inputs have changed.
@@ -698,15 +733,19 @@ at most. The error grows with the wire between the pin and the first cell.
 The ports concerned have about 14 fF on that net, against 0.5 fF for the
 ports that agree within 1 ps. Hold, clock-to-output and every other port
 agree within 2.9 ps, and at data slews of 20 ps and less every arc agrees
-within 2 ps. Flat timing of the top does not use the model, and it is met.
+within 2 ps. Flat timing of the top does not use the model; it reads the lane's
+own netlist and parasitics.
 
 Open items
 ----------
 
-The lane is signed off (lane sign-off 7, on the frozen RTL). The top, and so
-the engine, is not. On top route 7h the sign-off command's slack, clock and
-IR checks pass (static drop of ``VDD`` 0.83%, ``VDD_LANE`` 1.18% and
-``VSS`` 1.03% against 1.8%), and these items are open:
+Release 1.0 is the layout of commit ``cd584ec``, built and judged by one
+``make signoff`` from a clean checkout (release record in ``runs/``). Both
+levels give SIGNOFF PASS in that run: the lane (lane sign-off 8) and the top
+with its eight lanes (top sign-off 4: DRC, LVS, clocks, electrical, slack,
+IR and every other check; static drop of ``VDD`` 0.83%, ``VDD_LANE`` 1.18%
+and ``VSS`` 1.03% against 1.8%). The engine is not signed off, because
+these items are open:
 
 .. list-table::
    :header-rows: 1
@@ -714,20 +753,22 @@ IR checks pass (static drop of ``VDD`` 0.83%, ``VDD_LANE`` 1.18% and
 
    * - Item
      - Figure
-   * - Slew at SS
-     - 7 pins on one net over the 320 ps limit by up to 8.2 ps, in every
-       mode (``signoff/pending``)
    * - Flat timing of the top with its eight lanes
      - setup at SS -23.1 ps on ``hs_tdata``, hold at FF -5.6 ps on
        ``res_tdata`` and -6.6 ps in shift mode, because the lanes' registers
-       are clocked 31 to 36 ps after the top's
+       are clocked 31 to 36 ps after the top's; the lanes at the row's ends
+       cannot be clocked earlier. The chip should count the top's port
+       budgets from the top's own registers, as sign-off does
    * - The lane's timing model
-     - setup on 17 inputs up to 6.1 ps optimistic at large input slew
-   * - Sign-off of the whole layout
-     - no whole sign-off run of route 7 yet; DRC, LVS and the other layout
-       checks last passed on route 5
+     - setup on 17 inputs up to 6.15 ps optimistic at large input slew;
+       ``make handoff`` builds every view and then fails on this check
+   * - The top's cell count
+     - 32,978 routed, 978 over the plan of 32,000
    * - Hand-off views
-     - not yet built from the signed-off layout; the top's LEF and
-       parasitics have no check of their own
+     - the top's LEF and the parasitics have no check of their own
+   * - Mutants
+     - lane 102 and top 109 survive; they change an output only after
+       inputs that the interface rules out
 
-The README and ``signoff/pending`` carry the same list as the runs move on.
+The README and ``signoff/pending`` carry the same list as the runs move on;
+``signoff/pending`` is empty, since no sign-off check misses.

@@ -64,6 +64,9 @@ top route 7d, ECO        ECO (flow)      +1.5      0          +12.8     0       
 top route 7f, ECO        ECO (flow)      +15.0     0          +13.1     0         not run  155,796     `Top route record 7`_
 top route 7g, ECO        slack run       +22.1     0          +12.6     0         not run  155,596     `Top route record 7`_
 top route 7h, ECO        slack run       +17.1     0          +13.7     0         not run  155,527     `Top route record 7`_
+top route 8, ECO         ECO (flow)      +17.7     0          +14.4     0         not run  155,527     `Top route record 8`_
+lane sign-off 8          SIGNOFF PASS    +20.7     0          +4.9      0         0        18,848 die  `Release record`_
+top sign-off 4           SIGNOFF PASS    +17.1     0          +13.7     0         0        155,527     `Release record`_
 =======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
 
 Clock-tree and global-route rows at the top give the flow's own timing on estimated parasitics, with
@@ -90,10 +93,15 @@ Top route 7 was built on the working tree of each commit that landed its change:
 gives each). Its figures are the flow's after its ECO, and the sign-off command's for the two slack
 runs.
 
-The IR maps ``ir_lmh_top_VDD.png``, ``ir_lmh_top_VDD_LANE.png`` and ``ir_lmh_top_VSS.png`` were drawn
-by ``scripts/ir_map.py`` (as ``make ir-maps`` calls it) from the IR run of top route 7h (``42035f6``)
-and, inside the lanes, lane sign-off 7 (``677258f``); those named ``_route5`` from top sign-off 3
-(``20a5db4``).
+Top route 8 is the flow of ``e2c3795`` (route 7h with the ECO's scan-tree mode); lane sign-off 8, top
+sign-off 4 and route 8's build by ``make signoff`` ran on a clean checkout of ``cd584ec``, the release
+run (``release-1.0.rst``), with ``--record``.
+
+The IR maps ``ir_lmh_top_VDD.png``, ``ir_lmh_top_VDD_LANE.png``, ``ir_lmh_top_VSS.png``,
+``ir_lmh_lane_VDD.png`` and ``ir_lmh_lane_VSS.png`` were drawn by ``make ir-maps`` in the release run,
+from top sign-off 4 and lane sign-off 8 (``cd584ec``); those named ``_route7h`` by ``scripts/ir_map.py``
+from the IR run of top route 7h (``42035f6``) and lane sign-off 7 (``677258f``), and those named
+``_route5`` from top sign-off 3 (``20a5db4``).
 
 Synthesis figures in parentheses are the synthesis tool's own estimate of the layout. Areas are the
 placed design (cells and macros), or for synthesis the netlist with its macros; at the top the lanes
@@ -111,3 +119,5 @@ count as macros.
 .. _Top sign-off record: top-signoff-2.rst
 .. _Top sign-off record 3: top-signoff-3.rst
 .. _Top route record 7: top-route-7.rst
+.. _Top route record 8: top-route-8.rst
+.. _Release record: release-1.0.rst

@@ -183,11 +183,11 @@ from this run: ``make ir-maps`` could not rebuild the voltage along the lanes' p
 grid's segment currents, so each lane cell carries the lane's one value from the top's report, the
 larger, plus its own drop; the worst lane cell reads 11.0 mV (1.58%) against the 2.4% of both levels.
 
-.. image:: ir_lmh_top_VDD_LANE.png
+.. image:: ir_lmh_top_VDD_LANE_route7h.png
 
-.. image:: ir_lmh_top_VSS.png
+.. image:: ir_lmh_top_VSS_route7h.png
 
-.. image:: ir_lmh_top_VDD.png
+.. image:: ir_lmh_top_VDD_route7h.png
 
 Own checks on 7h: ``make top-check`` passes (0 top cells before a clamp, 0 on a net from lane to lane,
 channels 9.966 to 10.014 um, SLVT 9.6%), ``make upf-check``, ``make scan-sim`` and ``make

@@ -7,46 +7,45 @@ returns for each head the eight best tokens with their log-probabilities and the
 An always-on top (`lmh_top`) drives eight copies of one hardened lane partition (`lmh_lane`) on an
 externally switched rail.
 
-![The routed top, route 7h: eight lanes in a row and the band of the top's own rows above them](runs/lmh_top_route7.png)
+![The routed top, route 8 of release 1.0: eight lanes in a row and the band of the top's own rows above them](runs/lmh_top_route8.png)
 
-**Status.** The engine is not signed off. The RTL is frozen at commit `677258f`. The lane (`lmh_lane`)
-gives SIGNOFF PASS in its own full sign-off run on that RTL (lane sign-off 7, `runs/lane-signoff-3.rst`).
-The top (`lmh_top`) with its eight lanes is routed, streamed to GDS and repaired by an ECO stage after
-routing. Its last whole sign-off run (top sign-off 3, on route 5) failed on hold at FF on the
-hidden-state inputs and on the static drop of `VDD_LANE` and `VSS`. Route 7 (`runs/top-route-7.rst`)
-takes both at their cause, with a new grid over the lanes and a clock branch of the loader's own, and
-puts each clamp beside its lane pin with no top cell before it; its sign-off runs so far cover slack,
-electrical, clocks and IR only, and pass all but the slew items at SS (7 pins in each mode, below).
-Flat timing of the top with its eight lanes misses on route 7,
-and no whole `make signoff` from a clean checkout has been run. The lane width `LANE_WEIGHTS` is 4
-(`runs/lane-width.rst`). Figures below come from the runs named in `runs/README.rst`, each with its
-commit. Every known miss of a sign-off check is listed in `signoff/pending`.
+**Release 1.0** is the layout of commit `cd584ec`, built and judged by one `make signoff` from a clean
+checkout in 3 h 49 min (`runs/release-1.0.rst`); the release commit adds only its records.
+
+**Status.** The engine is not signed off. Both levels give SIGNOFF PASS in that run: the lane
+(`lmh_lane`, lane sign-off 8) and the top with its eight lanes (`lmh_top`, top sign-off 4, every one
+of its checks from DRC and LVS to slack, clocks and IR). Two of the project's own checks in `make
+signoff` fail: flat timing of the top with its eight lanes, and the lane's timing model check at the
+end of `make handoff`, which builds every hand-off view first. The RTL is frozen at commit `677258f`.
+The lane width `LANE_WEIGHTS` is 4 (`runs/lane-width.rst`). Figures below come from the runs named in
+`runs/README.rst`, each with its commit. `signoff/pending` is empty: no sign-off check misses.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, core clock 833 ps | slack >= 0 | lane +20.7 ps; top +17.1 ps | lane sign-off 7; top route 7h, slack run |
-| Hold at SS, TT and FF | slack >= 0 | lane +4.9 ps (FF); top +13.7 ps (FF) | lane sign-off 7; top route 7h, slack run |
-| Shift mode (10 ns) | slack >= 0 | lane +6.73 ns setup; top +617.7 ps setup, hold as above | lane sign-off 7; top route 7h, slack run |
-| Flat timing, top with eight lanes | slack >= 0 | **missed**: func SS setup -23.1 ps (`hs_tdata`), FF hold -5.6 ps (`res_tdata`), shift FF hold -6.6 ps; `lanes_off` met | flat timing of top route 7h |
-| SLVT share | at most 32% of cells | lane 2.7%, top 9.6% | lane route 4; top route 7h |
-| Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.42%; top `VDD` 0.83%, `VDD_LANE` 1.18%, `VSS` 1.03% (route 5's grid: 1.00%, 4.91%, 4.34%) | lane sign-off 7; top route 7h, IR run; top sign-off 3 |
-| Isolation: cells before a clamp or between two lanes | none | 0 and 0 (route 5: 352 and 198) | `make top-check` on top route 7h |
-| Lane utilization at RTL freeze | 53% | 53.0% at synthesis, 58.4% routed | lane sign-off 7 |
-| Channels between lanes | at most 12 um | 9.97 to 10.01 um | top route 7h |
+| Setup at SS, core clock 833 ps | slack >= 0 | lane +20.7 ps; top +17.1 ps | lane sign-off 8; top sign-off 4 |
+| Hold at SS, TT and FF | slack >= 0 | lane +4.9 ps (FF); top +13.7 ps (FF) | lane sign-off 8; top sign-off 4 |
+| Shift mode (10 ns) | slack >= 0 | lane +6.73 ns setup; top +617.7 ps setup, hold as above | lane sign-off 7; top sign-off 4 |
+| Flat timing, top with eight lanes | slack >= 0 | **missed**: func SS setup -23.1 ps (`hs_tdata`), FF hold -5.6 ps (`res_tdata`), shift FF hold -6.6 ps; `lanes_off` met | release run |
+| SLVT share | at most 32% of cells | lane 2.7%, top 9.6% | lane route 4; release run (`make top-check`) |
+| Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.42%; top `VDD` 0.83%, `VDD_LANE` 1.18%, `VSS` 1.03% (route 5's grid: 1.00%, 4.91%, 4.34%) | lane sign-off 8; top sign-off 4; top sign-off 3 |
+| Static drop maps | (deliverable) | `runs/ir_lmh_top_VDD_LANE.png`, `runs/ir_lmh_top_VSS.png`, `runs/ir_lmh_top_VDD.png`, `runs/ir_lmh_lane_VDD.png`, `runs/ir_lmh_lane_VSS.png`: worst lane cell of `VDD_LANE` 11.0 mV (1.58%) with both levels added, against 2.4% | release run (`make ir-maps`) |
+| Isolation: cells before a clamp or between two lanes | none | 0 and 0 (route 5: 352 and 198) | release run (`make top-check`) |
+| Lane utilization at RTL freeze | 53% | 53.0% at synthesis, 58.4% routed | lane sign-off 8 |
+| Channels between lanes | at most 12 um | 9.97 to 10.01 um | release run (`make top-check`) |
 | Hidden-state chain latency | at most 3 cycles | 2 | lane testbench, latency |
 | Merge latency, by slot | at most 4 cycles | 4 | lane testbench, latency |
 | Weight rate, sustained step | at least 99% of 8 x W | 100% | top testbench, workload |
-| Lane power, sustained compute | (input to IR) | 51.5 mW, 33.9 mW of it in the SRAMs | lane sign-off 7 |
-| Lane cells | about 25,000 (estimate); plan 29,000 at synthesis, 34,000 routed | 28,802 at synthesis, 33,523 routed | lane sign-off 7 |
-| Top cells | about 16,000 (estimate); plan 20,500 at synthesis, 32,000 routed | 20,297 at synthesis, 32,978 routed, **978 over the plan** (taps and fill aside) | top route 7h |
+| Lane power, sustained compute | (input to IR) | 51.5 mW, 33.9 mW of it in the SRAMs | lane sign-off 8 (SRAM share: lane sign-off 7) |
+| Lane cells | about 25,000 (estimate); plan 29,000 at synthesis, 34,000 routed | 28,802 at synthesis, 33,523 routed | lane sign-off 8 |
+| Top cells | about 16,000 (estimate); plan 20,500 at synthesis, 32,000 routed | 20,297 at synthesis, 32,978 routed, **978 over the plan** (taps and fill aside) | top sign-off 4 |
 | Cells placed in all | about 216,000 (estimate); plan 252,500 and 304,000 | 250,713 at synthesis, 301,162 routed (8 x 33,523 + 32,978) | as above |
 
 The plan is the specification's (Budgets, Size), set beside the requirements' estimates; the record
-of the cells that layout adds is `runs/top-cell-growth.rst`. Commits: lane sign-off 7 on `677258f`,
-top route 7h with its slack and IR runs, its flat timing and our own checks on `42035f6`, top sign-off 3
-on `20a5db4`.
+of the cells that layout adds is `runs/top-cell-growth.rst`. Commits: the release run (lane sign-off 8,
+top sign-off 4, flat timing and our own checks) on `cd584ec`, lane sign-off 7 on `677258f`, top sign-off
+3 on `20a5db4`.
 
 The top's timing rests on the lane's Liberty written from the routed lane, and every SRAM figure on
 the kit's typical-only SRAM Liberty, so those figures are estimates. The lane's Liberty reads setup on
@@ -56,26 +55,26 @@ of the specification's SRAM power, so they are conservative.
 
 ## What is signed off and what is open
 
-Signed off: the lane (`lmh_lane`), by lane sign-off 7 on the frozen RTL (`677258f`), SIGNOFF PASS.
+Signed off, by the sign-off command in the release run on `cd584ec` (`runs/release-1.0.rst`): the lane
+(`lmh_lane`, lane sign-off 8, SIGNOFF PASS) and the top with its eight lanes (`lmh_top`, top sign-off
+4, SIGNOFF PASS, 29 checks passed). The engine is not signed off, because these items are open:
 
-Not signed off: the top (`lmh_top`) and so the engine. On top route 7h (`42035f6`) the sign-off
-command's slack, clock and IR checks pass (static drop 0.83%, 1.18% and 1.03% of `VDD`, `VDD_LANE`
-and `VSS`); the open items are:
-
-* No whole sign-off run of route 7 yet, and no `make signoff` from a clean checkout. Its IR, clock,
-  DRC, LVS and the other layout checks last ran on route 5 (top sign-off 3).
-* The electrical check on route 7h: 7 pins over the 320 ps slew limit at SS by up to 8.2 ps, all on
-  one net that the flow's extraction read 28 ps faster (`signoff/pending`); route 7g passed it.
 * Flat timing of the top with its eight lanes misses by 23.1 ps (setup at SS on `hs_tdata`) and by
-  5.6 to 6.6 ps (hold at FF on `res_tdata`), because the lanes' registers are clocked 31 to 36 ps
-  after the top's and flat timing counts the port budgets from the mean of both.
-* The lane's Liberty reads setup on 17 inputs up to 6.1 ps optimistic at large input slew (`make
-  lane-model-check`).
+  5.6 to 6.6 ps (hold at FF on `res_tdata`, in func and shift mode), because the lanes' registers are
+  clocked 31 to 36 ps after the top's and flat timing counts the port budgets from the mean of both.
+  Four attempts at the lanes' clock missed; the lanes at the row's ends cannot be clocked earlier
+  (`runs/top-route-8.rst`).
+* The lane's Liberty reads setup on 17 inputs up to 6.15 ps optimistic at large input slew (`make
+  lane-model-check`, and so `make handoff`, fail after every view is built).
 * The top's routed cell count is 978 over the plan.
 * Mutants that the testbenches do not catch: lane 95 is proved equivalent from reset and lane 14
   under the interface's step order (`make mutant-proofs`, `runs/mutant-proofs.rst`); lane 102 and top
   109 change an output only after inputs that the interface rules out, for which the specification
   defines no result, so no test written from it can catch them.
+* The top's abstract (LEF) and the hand-off parasitics have no check of their own.
+* Weaknesses found: the routed repair places HB delay cells in spite of the dont-use list; `pwr_lane_req`
+  is undefined from `VDD` power-on until a core reset; the interface says that a power-down command
+  during power-up stops it where it stands, while the RTL holds the request until `pwr_lane_good` rises.
 
 ## Layout of the repository
 
