@@ -68,7 +68,7 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE)/synth/lmh_lane.v $(LANE)/stamps/floorpl
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 
 $(LANE)/stamps/place: FORCE
-	$(PYTHON) scripts/stamp.py $@ flow/lane/config.mk flow/scan/stitch.tcl flow/repair_place.tcl flow/report_place.tcl \
+	$(PYTHON) scripts/stamp.py $@ flow/lane/config.mk flow/scan/stitch.tcl flow/lane/resize_post.tcl flow/repair_place.tcl flow/report_place.tcl \
 	  flow/check_grid.tcl
 
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE)/stamps/place

@@ -36,7 +36,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_place.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/lane/resize_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/report_place.tcl
 
 # Clock tree: SRAM clocks held off the tree and hung on it afterwards; the SDC is read again against the
