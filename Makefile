@@ -317,7 +317,7 @@ top-route: $(TOP_RESULTS)/5_route.odb
 
 # Final database, with its extracted parasitics and timing at both corners
 $(TOP)/stamps/final: FORCE
-	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/eco.tcl flow/top/final_post.tcl flow/top/slack.tcl flow/top/modes.tcl \
+	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/eco.tcl flow/top/corner_budgets.tcl flow/top/final_post.tcl flow/top/slack.tcl flow/top/modes.tcl \
 	  $(ROUTED_REPAIR)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP)/stamps/final

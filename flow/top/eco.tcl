@@ -1,5 +1,6 @@
 # Top ECO on the routed database, before the final report: the last setup and hold misses are repaired
-# on extracted parasitics in all three modes, and the fillers laid again around the new cells
+# on extracted parasitics in all three modes, each also with the port budgets of each corner alone, and
+# the fillers laid again around the new cells
 
 source [file join [file dirname [info script]] modes.tcl]
 source [file join [file dirname [info script]] slack.tcl]
@@ -33,6 +34,16 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_false_path -from [all_inputs]
 set_false_path -from [all_clocks]
 set_max_transition 300 [current_design]
+
+# Port budgets of each corner alone, as sign-off reads them (corner_budgets.tcl). The session has no
+# parasitics of the routed wires until the repair extracts them, and extraction alone does not reach the
+# timer: the clock latencies of route 9 read 268 to 316 ps at SS without them and 568 to 653 ps with
+# them. So the wires are extracted and read back for every scene first.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef [file join $::env(OBJECTS_DIR) eco_start.spef]
+write_spef $eco_spef
+foreach scene [get_scenes] { read_spef -corner [get_name $scene] $eco_spef }
+source [file join [file dirname [info script]] corner_budgets.tcl]
 
 set_mode func
 source $::env(TOOL_ROUTED_REPAIR_TCL)

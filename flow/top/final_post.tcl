@@ -6,6 +6,12 @@ source [file join [file dirname [info script]] modes.tcl]
 foreach scene [get_scenes] {
   read_spef -corner [get_name $scene] $::env(RESULTS_DIR)/6_final.spef
 }
+# The ECO's modes of each corner's budgets come back with the database; were they missing, they are
+# defined again here on the parasitics just read, and get them too
+source [file join [file dirname [info script]] corner_budgets.tcl]
+if {$corner_budgets_defined} {
+  foreach mode $corner_budget_modes { read_spef -corner $mode $::env(RESULTS_DIR)/6_final.spef }
+}
 
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -group_path_count 5 -digits 1 > $reports/6_setup_$corner.rpt
