@@ -10,6 +10,7 @@ SIMULATE = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale
 # Settings of the layout tool that the flow's hooks source by name
 LAYOUT_SETTINGS = $(PROJECT_DIR)/tools/layout_settings.tcl
 ROUTED_REPAIR = $(PROJECT_DIR)/tools/routed_repair.tcl
+ROUTED_EDITS = $(PROJECT_DIR)/tools/routed_edits.tcl
 
 # The simulator's plain form: its optimized form stalls on the routed lane in the power-cycle simulation
 SIMULATE_PLAIN = POPPY_OPT=0 $(SIMULATE)
