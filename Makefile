@@ -236,7 +236,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP)/orfs -f $(FLOW_HOME)/Makefile 
            DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk PROJECT_DIR=$(PROJECT_DIR) \
            OUTLINE=$(abspath $(TOP)/outline.mk) LANE_VIEWS=$(abspath $(LANE_VIEWS)) LANE_GDS=$(abspath $(LANE_FINAL)/lmh_lane.gds) \
            OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
-           TOOL_SETTINGS_TCL=$(LAYOUT_SETTINGS) TOOL_ROUTED_REPAIR_TCL=$(ROUTED_REPAIR)
+           TOOL_SETTINGS_TCL=$(LAYOUT_SETTINGS) TOOL_ROUTED_REPAIR_TCL=$(ROUTED_REPAIR) TOOL_ROUTED_EDITS_TCL=$(ROUTED_EDITS)
 
 $(TOP)/synth/files.f: $(TOP_DESIGN) FORCE
 	@mkdir -p $(@D)
@@ -317,8 +317,8 @@ top-route: $(TOP_RESULTS)/5_route.odb
 
 # Final database, with its extracted parasitics and timing at both corners
 $(TOP)/stamps/final: FORCE
-	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/eco.tcl flow/top/corner_budgets.tcl flow/top/final_post.tcl flow/top/slack.tcl flow/top/modes.tcl \
-	  $(ROUTED_REPAIR)
+	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/eco.tcl flow/top/eco_clocks.tcl flow/top/corner_budgets.tcl flow/top/final_post.tcl \
+	  flow/top/slack.tcl flow/top/modes.tcl $(ROUTED_REPAIR) $(ROUTED_EDITS)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP)/stamps/final
 	$(TOP_ORFS) do-finish
