@@ -502,13 +502,17 @@ with the lane timing model, and the chip should do the same. A session that
 holds SS and FF together takes one register for both, and a flat netlist
 with the lanes' registers moves the mean. Either moves the reference, and
 the hidden-state inputs have a window of only a few picoseconds between
-hold at FF and setup at SS.
+hold at FF and setup at SS. Since release 1.1 the top's last repair also
+times each corner with every port budget counted from that corner's mean
+early or late clock latency instead of a register, so that the choice of
+register, and the common clock path that the timer credits with it, cannot
+make the layout's figures better than sign-off's.
 
 Static drop maps
 ----------------
 
-The maps of release 1.0 were drawn by ``make ir-maps`` in the release run
-from the static drop reports of top sign-off 4 and lane sign-off 8, and each
+The maps of release 1.1 were drawn by ``make ir-maps`` (the fixed script of ``ab155f8``, on the release run's reports) from
+the static drop reports of top sign-off 6 and lane sign-off 11, and each
 caption names its run, its commit, the worst figure, its place and the
 limit. Inside each lane cell the map adds the top's drop at the lane's pins
 to the lane's own drop from its run; the caption says where the top's drop
@@ -524,26 +528,26 @@ the lane's one value from the top's report stands in.
      - Worst
    * - ``VDD`` (top)
      - ``runs/ir_lmh_top_VDD.png``
-     - 5.84 mV (0.83%) at ``clkbuf_9_8__f_core_clk``, limit 1.8%
+     - 5.69 mV (0.81%) at ``_28350_``, limit 1.8%
    * - ``VDD_LANE`` (bumps to every lane cell)
      - ``runs/ir_lmh_top_VDD_LANE.png``
-     - 11.0 mV (1.58%) at a cell of ``u_lane5``, both levels added, limit
-       2.4%; the top's share 8.3 mV (1.18%)
+     - 10.6 mV (1.52%) at a cell of ``u_lane5``, both levels added, limit
+       2.4%; the top's share 8.28 mV (1.18%)
    * - ``VSS``
      - ``runs/ir_lmh_top_VSS.png``
-     - 7.82 mV (1.12%) at a cell of ``u_lane7``, both levels added; the
-       top's share 7.23 mV (1.03%)
+     - 7.84 mV (1.12%) at a cell of ``u_lane7``, both levels added; the
+       top's share 7.35 mV (1.05%)
    * - Lane ``VDD`` and ``VSS`` (own run)
      - ``runs/ir_lmh_lane_VDD.png``, ``runs/ir_lmh_lane_VSS.png``
-     - 2.77 mV (0.40%) and 2.95 mV (0.42%), limit 0.6%
+     - 2.35 mV (0.34%) and 2.41 mV (0.34%), limit 0.6%
 
 Hand-off views
 --------------
 
 ``make handoff`` takes the views of both levels from their final layouts
 and collects them in ``build/handoff/lmh_lane`` and
-``build/handoff/lmh_top``. In release 1.0 every view below was made by the
-release run (``make signoff`` on a clean checkout of ``cd584ec``), which
+``build/handoff/lmh_top``. In release 1.1 every view below was made by the
+release run (``make signoff`` on a clean checkout of ``abada84``), which
 also ran each check named beside it. Each folder has a ``MANIFEST`` that lists every
 file with its size and the make target that wrote it. The views are only as
 current as the last layout run of each level, and make rebuilds a level
@@ -710,42 +714,41 @@ that arc alone, and runs first.
      - Where
    * - SS
      - 1,928
-     - -6.08 ps
-     - 34
-     - Setup of ``mg_in_data[17]``, point 3
+     - -0.72 ps
+     - 0
+     - Setup of ``scan_in[1]``, point 3
    * - TT
      - 1,928
-     - -6.11 ps
-     - 34
-     - Setup of ``mg_in_data[17]``, point 3
+     - -0.73 ps
+     - 0
+     - Setup of ``scan_in[1]``, point 3
    * - FF
      - 1,928
-     - -6.15 ps
-     - 34
-     - Setup of ``mg_in_data[17]``, point 3
+     - -0.75 ps
+     - 0
+     - Setup of ``scan_in[1]``, point 3
 
-The check fails at every corner on the setup of ``mg_in_valid`` and of 16
-bits of ``mg_in_data`` at point 3, 14 of these bits also at point 2, and
-``make handoff`` fails with it. The model reads these constraints up to 3.9
-ps short at 40 ps of data slew and up to 6.1 ps short at 160 ps, which is
-optimistic at the top, where these pins see 78 ps at the median and 166 ps
-at most. The error grows with the wire between the pin and the first cell.
-The ports concerned have about 14 fF on that net, against 0.5 fF for the
-ports that agree within 1 ps. Hold, clock-to-output and every other port
-agree within 2.9 ps, and at data slews of 20 ps and less every arc agrees
-within 2 ps. Flat timing of the top does not use the model; it reads the lane's
-own netlist and parasitics.
+These are the figures of lane route 5, which the release run of release 1.1
+built again and checked with the same result in ``make handoff``. In release
+1.0 the check failed at every corner, by up to 6.15 ps (``mg_in_data[17]``,
+setup at FF, point 3) on the setup of ``mg_in_valid`` and 16 bits of
+``mg_in_data``: their port buffers lay 97 to 115 um from their pins, and the
+model writer applies the slew at the pin to the first cell, so it missed
+what the long port net did to the slew. The lane's flow now places every
+input's port buffer at its pin before the setup repair of placement, and the
+long wires lie behind the buffers, where the model follows them
+(``runs/lane-route-5.rst``). Flat timing of the top does not use the model;
+it reads the lane's own netlist and parasitics.
 
 Open items
 ----------
 
-Release 1.0 is the layout of commit ``cd584ec``, built and judged by one
+Release 1.1 is commit ``abada84``, built and judged by one
 ``make signoff`` from a clean checkout (release record in ``runs/``). Both
-levels give SIGNOFF PASS in that run: the lane (lane sign-off 8) and the top
-with its eight lanes (top sign-off 4: DRC, LVS, clocks, electrical, slack,
-IR and every other check; static drop of ``VDD`` 0.83%, ``VDD_LANE`` 1.18%
-and ``VSS`` 1.03% against 1.8%). The engine is not signed off, because
-these items are open:
+levels give SIGNOFF PASS in that run: the lane (lane sign-off 11) and the
+top with its eight lanes (top sign-off 6: DRC, LVS, clocks, electrical,
+slack, IR and every other check; static drop 0.81%, 1.18% and 1.05% of ``VDD``, ``VDD_LANE`` and ``VSS`` against 1.8%). The engine is
+not signed off, because these items are open:
 
 .. list-table::
    :header-rows: 1
@@ -754,16 +757,15 @@ these items are open:
    * - Item
      - Figure
    * - Flat timing of the top with its eight lanes
-     - setup at SS -23.1 ps on ``hs_tdata``, hold at FF -5.6 ps on
-       ``res_tdata`` and -6.6 ps in shift mode, because the lanes' registers
-       are clocked 31 to 36 ps after the top's; the lanes at the row's ends
-       cannot be clocked earlier. The chip should count the top's port
-       budgets from the top's own registers, as sign-off does
-   * - The lane's timing model
-     - setup on 17 inputs up to 6.15 ps optimistic at large input slew;
-       ``make handoff`` builds every view and then fails on this check
+     - functional setup at SS -21.2 ps on the weight and hidden-state
+       inputs (-4,045 ps in all); every other mode and corner meets it.
+       The lanes' registers are clocked 54 ps (SS) and 43 ps (FF) after
+       the top's, and the lanes at the row's ends cannot be clocked
+       earlier. The chip should count the top's port budgets from the
+       top's own registers, as sign-off does
    * - The top's cell count
-     - 32,978 routed, 978 over the plan of 32,000
+     - 34,419 routed, 2,419 over the plan of 32,000, most of the
+       excess in hold cells
    * - Hand-off views
      - the top's LEF and the parasitics have no check of their own
    * - Mutants

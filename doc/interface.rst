@@ -683,8 +683,10 @@ Requests that meet
      - The power-down completes, including the minimum off time, then the
        lanes power up.
    * - POWER_DOWN while powering up with no step pending
-     - The power-up stops where it stands and the lanes power down, with
-       the full off condition.
+     - The power-up stops where it stands and the lanes power down with
+       their clamps closed, with the full off condition. A request that is
+       still waiting for ``pwr_lane_good`` first waits for it to rise, so
+       that the regulator sees a whole handshake.
    * - A write to CTRL, PWR_IDLE or PWR_OFF_MIN while the previous such
        write is still crossing to the core
      - Wait states until the previous one has crossed. The same applies

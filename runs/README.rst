@@ -67,6 +67,20 @@ top route 7h, ECO        slack run       +17.1     0          +13.7     0       
 top route 8, ECO         ECO (flow)      +17.7     0          +14.4     0         not run  155,527     `Top route record 8`_
 lane sign-off 8          SIGNOFF PASS    +20.7     0          +4.9      0         0        18,848 die  `Release record`_
 top sign-off 4           SIGNOFF PASS    +17.1     0          +13.7     0         0        155,527     `Release record`_
+lane route 5             detailed route  +18.1     0          +9.0      0         0        10,656      `Lane route record 5`_
+lane sign-off 9          SIGNOFF PASS    +24.4     0          +8.7      0         0        18,848 die  `Lane route record 5`_
+top route 9a, ECO        ECO (flow)      +24.2     0          +13.1     0         not run  155,476     `Top route record 9`_
+top route 9a, ECO        slack run       +34.8     0          -6.8      0         not run  155,476     `Top route record 9`_
+top route 9, trial       ECO (flow)      -6.0      -6.0       +13.1     0         not run  n/a         `Top route record 9`_
+top route 9b, ECO        ECO (flow)      +16.5     0          +13.2     0         not run  155,636     `Top route record 9`_
+top route 9b, ECO        slack run       +30.2     0          +4.5      0         not run  155,636     `Top route record 9`_
+top route 9, list trial  ECO (flow)      -4.1      -4.1       +13.0     0         not run  155,888     `Top route record 9`_
+lane sign-off 10         SIGNOFF PASS    +24.4     0          +8.7      0         0        18,848 die  `Release run of 6fa63bf`_ 
+top sign-off 5           SIGNOFF FAIL    +30.2     0          +4.5      0         0        155,636     `Release run of 6fa63bf`_ 
+top route 9c, ECO        ECO (flow)      +16.4     0          +12.0     0         not run  155,639     `Top route record 9`_
+top route 9c, ECO        slack run       +29.9     0          +4.5      0         not run  155,639     `Top route record 9`_
+lane sign-off 11         SIGNOFF PASS    +24.4     0          +8.7      0         0        18,848 die  `Release record 1.1`_
+top sign-off 6           SIGNOFF PASS    +29.9     0          +4.5      0         0        155,639     `Release record 1.1`_
 =======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
 
 Clock-tree and global-route rows at the top give the flow's own timing on estimated parasitics, with
@@ -97,9 +111,22 @@ Top route 8 is the flow of ``e2c3795`` (route 7h with the ECO's scan-tree mode);
 sign-off 4 and route 8's build by ``make signoff`` ran on a clean checkout of ``cd584ec``, the release
 run (``release-1.0.rst``), with ``--record``.
 
+Lane route 5 and lane sign-off 9 ran on the working tree at ``37475dc``, top route 9a on the same
+commit, top route 9b at ``1ab4a3f``; the trial of top route 9 (the engine budgets, whose WNS row is flat
+timing's functional setup at SS and whose hold row the flow's at FF) on branch ``exp-engine-budget``
+(``1b8553c``), and the trials of the dont-use list in the ECO, whose row is the list set alone, on
+branch ``exp-eco-dont-use``. The slack runs of routes 9a and 9b are the sign-off command's slack check
+alone (``--only slack``); that of route 9c also ran the clocks check (``--only clocks,slack``). Lane
+sign-off 10 and top sign-off 5 are the release run of ``6fa63bf`` (``release-run-6fa63bf.rst``), and route 9c ran
+on a work tree holding the changes of ``abada84`` before that commit, on route 9b's database up to
+detailed routing.
+Lane sign-off 11, top sign-off 6 and route 9c's build by ``make signoff`` ran on a clean checkout of
+``abada84``, the release run of release 1.1 (``release-1.1.rst``), with ``--record``.
+
 The IR maps ``ir_lmh_top_VDD.png``, ``ir_lmh_top_VDD_LANE.png``, ``ir_lmh_top_VSS.png``,
-``ir_lmh_lane_VDD.png`` and ``ir_lmh_lane_VSS.png`` were drawn by ``make ir-maps`` in the release run,
-from top sign-off 4 and lane sign-off 8 (``cd584ec``); those named ``_route7h`` by ``scripts/ir_map.py``
+``ir_lmh_lane_VDD.png`` and ``ir_lmh_lane_VSS.png`` were drawn by ``scripts/ir_map.py`` of ``ab155f8`` on the reports of the release run of release 1.1, from top sign-off 6 and lane
+sign-off 11 (``abada84``); those named ``_route8`` by ``make ir-maps`` in the release run of release
+1.0, from top sign-off 4 and lane sign-off 8 (``cd584ec``); those named ``_route7h`` by ``scripts/ir_map.py``
 from the IR run of top route 7h (``42035f6``) and lane sign-off 7 (``677258f``), and those named
 ``_route5`` from top sign-off 3 (``20a5db4``).
 
@@ -121,3 +148,7 @@ count as macros.
 .. _Top route record 7: top-route-7.rst
 .. _Top route record 8: top-route-8.rst
 .. _Release record: release-1.0.rst
+.. _Lane route record 5: lane-route-5.rst
+.. _Top route record 9: top-route-9.rst
+.. _Release run of 6fa63bf: release-run-6fa63bf.rst
+.. _Release record 1.1: release-1.1.rst

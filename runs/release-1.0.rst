@@ -79,8 +79,9 @@ Lane model, largest setup difference           -6.15 ps (FF)             -6.15 p
 =============================================  ========================  ==========================
 
 Route 8 differs from route 7h only by three inverters of the ``scan_en`` tree in the SLVT flavour
-(``runs/top-route-8.rst``), so every other figure repeats. The IR maps (``ir_lmh_top_VDD.png``,
-``ir_lmh_top_VDD_LANE.png``, ``ir_lmh_top_VSS.png``, ``ir_lmh_lane_VDD.png``, ``ir_lmh_lane_VSS.png``)
+(``runs/top-route-8.rst``), so every other figure repeats. The IR maps (``ir_lmh_top_VDD_route8.png``,
+``ir_lmh_top_VDD_LANE_route8.png``, ``ir_lmh_top_VSS_route8.png``, ``ir_lmh_lane_VDD_route8.png``,
+``ir_lmh_lane_VSS_route8.png``; named without the suffix until release 1.1)
 were drawn by the run's ``make ir-maps`` and name it in their captions; the worst lane cell of
 ``VDD_LANE`` reads 11.0 mV (1.58%) with both levels' drops added, against 2.4%.
 

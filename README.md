@@ -7,16 +7,22 @@ returns for each head the eight best tokens with their log-probabilities and the
 An always-on top (`lmh_top`) drives eight copies of one hardened lane partition (`lmh_lane`) on an
 externally switched rail.
 
-![The routed top, route 8 of release 1.0: eight lanes in a row and the band of the top's own rows above them](runs/lmh_top_route8.png)
+![The routed top, route 9c of release 1.1: eight lanes in a row and the band of the top's own rows above them](runs/lmh_top_route9c.png)
 
-**Release 1.0** is the layout of commit `cd584ec`, built and judged by one `make signoff` from a clean
-checkout in 3 h 49 min (`runs/release-1.0.rst`); the release commit adds only its records.
+**Release 1.1** is commit `abada84`, built and judged by one `make signoff` from a clean checkout in
+2 h 32 min (`runs/release-1.1.rst`). The commits after it add the run's records and a fix of the IR
+maps' own check (`ab155f8`), which the run's `make ir-maps` did not yet have; no file that the layout or
+the sign-off command reads differs from `abada84`. Release 1.0 (`cd584ec`, `runs/release-1.0.rst`) is
+superseded. An earlier release run, of `6fa63bf`, failed the top's clock
+checks (`runs/release-run-6fa63bf.rst`), which the ECO's clock edits of top route 9c mend.
 
 **Status.** The engine is not signed off. Both levels give SIGNOFF PASS in that run: the lane
-(`lmh_lane`, lane sign-off 8) and the top with its eight lanes (`lmh_top`, top sign-off 4, every one
+(`lmh_lane`, lane sign-off 11) and the top with its eight lanes (`lmh_top`, top sign-off 6, every one
 of its checks from DRC and LVS to slack, clocks and IR). Two of the project's own checks in `make
-signoff` fail: flat timing of the top with its eight lanes, and the lane's timing model check at the
-end of `make handoff`, which builds every hand-off view first. The RTL is frozen at commit `677258f`.
+signoff` failed in that run: flat timing of the top with its eight lanes, on the functional setup at SS,
+and the IR maps, whose consistency check was too strict and passes since `ab155f8` on the same reports.
+The lane's timing model check, which failed in release 1.0, passes since lane route 5
+(`runs/lane-route-5.rst`). The RTL is frozen at commit `677258f`.
 The lane width `LANE_WEIGHTS` is 4 (`runs/lane-width.rst`). Figures below come from the runs named in
 `runs/README.rst`, each with its commit. `signoff/pending` is empty: no sign-off check misses.
 
@@ -24,57 +30,59 @@ The lane width `LANE_WEIGHTS` is 4 (`runs/lane-width.rst`). Figures below come f
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, core clock 833 ps | slack >= 0 | lane +20.7 ps; top +17.1 ps | lane sign-off 8; top sign-off 4 |
-| Hold at SS, TT and FF | slack >= 0 | lane +4.9 ps (FF); top +13.7 ps (FF) | lane sign-off 8; top sign-off 4 |
-| Shift mode (10 ns) | slack >= 0 | lane +6.73 ns setup; top +617.7 ps setup, hold as above | lane sign-off 7; top sign-off 4 |
-| Flat timing, top with eight lanes | slack >= 0 | **missed**: func SS setup -23.1 ps (`hs_tdata`), FF hold -5.6 ps (`res_tdata`), shift FF hold -6.6 ps; `lanes_off` met | release run |
-| SLVT share | at most 32% of cells | lane 2.7%, top 9.6% | lane route 4; release run (`make top-check`) |
-| Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.42%; top `VDD` 0.83%, `VDD_LANE` 1.18%, `VSS` 1.03% (route 5's grid: 1.00%, 4.91%, 4.34%) | lane sign-off 8; top sign-off 4; top sign-off 3 |
-| Static drop maps | (deliverable) | `runs/ir_lmh_top_VDD_LANE.png`, `runs/ir_lmh_top_VSS.png`, `runs/ir_lmh_top_VDD.png`, `runs/ir_lmh_lane_VDD.png`, `runs/ir_lmh_lane_VSS.png`: worst lane cell of `VDD_LANE` 11.0 mV (1.58%) with both levels added, against 2.4% | release run (`make ir-maps`) |
+| Setup at SS, core clock 833 ps | slack >= 0 | lane +24.4 ps; top +29.9 ps | lane sign-off 11; top sign-off 6 |
+| Hold at SS, TT and FF | slack >= 0 | lane +8.7 ps (FF); top +4.48 ps (FF) | lane sign-off 11; top sign-off 6 |
+| Shift mode (10 ns) | slack >= 0 | lane +6.73 ns setup; top +628.3 ps setup, hold as above | lane sign-off 7; top sign-off 6 |
+| Clock arrival of port registers | within 5% of the period of the mean | top, core clock: 38.6 ps at most (SS), against 41.65 ps | top sign-off 6 |
+| Flat timing, top with eight lanes | slack >= 0 | **missed**: func SS setup -21.2 ps (-4,045 ps in all) (`w_data`, `hs_tdata`); every other mode and corner met | release run |
+| SLVT share | at most 32% of cells | lane 2.8%, top 10.9% | lane route 5; release run (`make top-check`) |
+| Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.34%; top `VDD` 0.81%, `VDD_LANE` 1.18%, `VSS` 1.05% (route 5's grid: 1.00%, 4.91%, 4.34%) | lane sign-off 11; top sign-off 6; top sign-off 3 |
+| Static drop maps | (deliverable) | `runs/ir_lmh_top_VDD_LANE.png`, `runs/ir_lmh_top_VSS.png`, `runs/ir_lmh_top_VDD.png`, `runs/ir_lmh_lane_VDD.png`, `runs/ir_lmh_lane_VSS.png`: worst lane cell of `VDD_LANE` 10.6 mV (1.52%) with both levels added, against 2.4% | release run's reports (`scripts/ir_map.py` of `ab155f8`) |
 | Isolation: cells before a clamp or between two lanes | none | 0 and 0 (route 5: 352 and 198) | release run (`make top-check`) |
-| Lane utilization at RTL freeze | 53% | 53.0% at synthesis, 58.4% routed | lane sign-off 8 |
+| Lane utilization at RTL freeze | 53% | 53.0% at synthesis, 58.5% routed | lane sign-off 11 |
 | Channels between lanes | at most 12 um | 9.97 to 10.01 um | release run (`make top-check`) |
 | Hidden-state chain latency | at most 3 cycles | 2 | lane testbench, latency |
 | Merge latency, by slot | at most 4 cycles | 4 | lane testbench, latency |
 | Weight rate, sustained step | at least 99% of 8 x W | 100% | top testbench, workload |
-| Lane power, sustained compute | (input to IR) | 51.5 mW, 33.9 mW of it in the SRAMs | lane sign-off 8 (SRAM share: lane sign-off 7) |
-| Lane cells | about 25,000 (estimate); plan 29,000 at synthesis, 34,000 routed | 28,802 at synthesis, 33,523 routed | lane sign-off 8 |
-| Top cells | about 16,000 (estimate); plan 20,500 at synthesis, 32,000 routed | 20,297 at synthesis, 32,978 routed, **978 over the plan** (taps and fill aside) | top sign-off 4 |
-| Cells placed in all | about 216,000 (estimate); plan 252,500 and 304,000 | 250,713 at synthesis, 301,162 routed (8 x 33,523 + 32,978) | as above |
+| Lane power, sustained compute | (input to IR) | 51.6 mW, 33.9 mW of it in the SRAMs | lane sign-off 11 (SRAM share: lane sign-off 7) |
+| Lane cells | about 25,000 (estimate); plan 29,000 at synthesis, 34,000 routed | 28,802 at synthesis, 33,229 routed | lane sign-off 11 |
+| Top cells | about 16,000 (estimate); plan 20,500 at synthesis, 32,000 routed | 20,289 at synthesis, 34,419 routed, **2,419 over the plan** (taps and fill aside) | top sign-off 6 |
+| Cells placed in all | about 216,000 (estimate); plan 252,500 and 304,000 | 250,705 at synthesis, 300,251 routed (8 x 33,229 + 34,419) | as above |
 
 The plan is the specification's (Budgets, Size), set beside the requirements' estimates; the record
-of the cells that layout adds is `runs/top-cell-growth.rst`. Commits: the release run (lane sign-off 8,
-top sign-off 4, flat timing and our own checks) on `cd584ec`, lane sign-off 7 on `677258f`, top sign-off
-3 on `20a5db4`.
+of the cells that layout adds is `runs/top-cell-growth.rst`, and `runs/top-route-9.rst` gives the hold
+cells that the corner budgets added. Commits: the release run (lane sign-off 11, top sign-off 6, flat
+timing and our own checks) on `abada84`, lane sign-off 7 on `677258f`, top sign-off 3 on `20a5db4`.
 
 The top's timing rests on the lane's Liberty written from the routed lane, and every SRAM figure on
-the kit's typical-only SRAM Liberty, so those figures are estimates. The lane's Liberty reads setup on
-17 inputs up to 6.1 ps short of the routed lane's own timing at large input slew (`make
-lane-model-check`, which fails on it). The IR figures include the SRAM Liberty's own clock power on top
-of the specification's SRAM power, so they are conservative.
+the kit's typical-only SRAM Liberty, so those figures are estimates. The lane's Liberty agrees with the
+routed lane's own timing within 0.75 ps on every arc at SS, TT and FF (`make lane-model-check`). The IR
+figures include the SRAM Liberty's own clock power on top of the specification's SRAM power, so they
+are conservative.
 
 ## What is signed off and what is open
 
-Signed off, by the sign-off command in the release run on `cd584ec` (`runs/release-1.0.rst`): the lane
-(`lmh_lane`, lane sign-off 8, SIGNOFF PASS) and the top with its eight lanes (`lmh_top`, top sign-off
-4, SIGNOFF PASS, 29 checks passed). The engine is not signed off, because these items are open:
+Signed off, by the sign-off command in the release run on `abada84` (`runs/release-1.1.rst`): the lane
+(`lmh_lane`, lane sign-off 11, SIGNOFF PASS) and the top with its eight lanes (`lmh_top`, top sign-off
+6, SIGNOFF PASS, 29 checks passed). The engine is not signed off, because these items are open:
 
-* Flat timing of the top with its eight lanes misses by 23.1 ps (setup at SS on `hs_tdata`) and by
-  5.6 to 6.6 ps (hold at FF on `res_tdata`, in func and shift mode), because the lanes' registers are
-  clocked 31 to 36 ps after the top's and flat timing counts the port budgets from the mean of both.
-  Four attempts at the lanes' clock missed; the lanes at the row's ends cannot be clocked earlier
-  (`runs/top-route-8.rst`).
-* The lane's Liberty reads setup on 17 inputs up to 6.15 ps optimistic at large input slew (`make
-  lane-model-check`, and so `make handoff`, fail after every view is built).
-* The top's routed cell count is 978 over the plan.
+* Flat timing of the top with its eight lanes misses the functional setup at SS by 21.2 ps (-4,045 ps in all) on the
+  weight and hidden-state inputs; every other mode and corner meets it. Flat timing
+  counts the port budgets from the mean clock arrival of all registers, and the lanes' registers are
+  clocked 54.3 ps (SS) and 43.3 ps (FF) after the top's. Four attempts at the lanes' clock
+  (`runs/top-route-8.rst`) and a fifth at the budgets (`runs/top-route-9.rst`) missed; the lanes at the
+  row's ends cannot be clocked earlier.
+* The top's routed cell count is 2,419 over the plan (34,419 against 32,000): the corner budgets
+  that top sign-off's hold needed added 1,973 hold cells on route 9b (`runs/top-route-9.rst`).
 * Mutants that the testbenches do not catch: lane 95 is proved equivalent from reset and lane 14
   under the interface's step order (`make mutant-proofs`, `runs/mutant-proofs.rst`); lane 102 and top
   109 change an output only after inputs that the interface rules out, for which the specification
   defines no result, so no test written from it can catch them.
 * The top's abstract (LEF) and the hand-off parasitics have no check of their own.
-* Weaknesses found: the routed repair places HB delay cells in spite of the dont-use list; `pwr_lane_req`
-  is undefined from `VDD` power-on until a core reset; the interface says that a power-down command
-  during power-up stops it where it stands, while the RTL holds the request until `pwr_lane_good` rises.
+* Weaknesses found: the top's ECO runs with no dont-use list, so its repair placed 2,575 HB delay cells
+  that the list bars elsewhere (trials with the list set are in `runs/top-route-9.rst`); `pwr_lane_req`
+  is undefined from `VDD` power-on until a core reset; the testbench checks that a power-down command
+  during power-up gives one whole power cycle, but not that the clamps stay closed through it.
 
 ## Layout of the repository
 
