@@ -167,13 +167,9 @@ def read_sheet_resistance(path, layer):
 
 
 def agrees(value, printed):
-    """VALUE lies within one unit of the last digit that the solver printed.
-
-    The solver's printed worst drop and the worst of its voltage report can part in that digit: top
-    sign-off 5 printed 8.28e-03 V for VDD_LANE, where its report's worst lane pin reads 0.691714 V, a
-    drop of 8.286 mV."""
+    """VALUE rounds to the number the solver printed."""
     step = 10.0 ** Decimal(printed).as_tuple().exponent
-    return abs(value - float(printed)) <= step + 1e-12
+    return abs(value - float(printed)) <= 0.5 * step + 1e-12
 
 
 # LEF and DEF

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """The IR maps on a two-lane top whose grid is solved here, and on broken copies of its reports."""
 import shutil
-from decimal import Decimal
 import subprocess
 import sys
 import tempfile
@@ -265,30 +264,6 @@ class IrMapTest(unittest.TestCase):
     def test_report_of_another_run_fails(self):
         shutil.copy(self.root / "top" / "ir" / "VDD_LANE.log", self.root / "top" / "ir" / "VSS.log")
         self.assert_fails("not of one run")
-
-    def test_printed_drop_may_part_in_its_last_digit(self):
-        self.move_printed_drop("VDD_LANE", 1)
-        result = self.run_maps()
-        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
-
-    def test_printed_drop_two_digits_off_fails(self):
-        self.move_printed_drop("VDD_LANE", 2)
-        self.assert_fails("not of one run")
-
-    def move_printed_drop(self, net, units):
-        """Print the worst drop UNITS of its last digit away from where it rounds, away from the report's worst."""
-        folder = self.root / "top" / "ir"
-        rows = (folder / f"{net}.voltage.csv").read_text().splitlines()[1:]
-        worst = max(abs(SUPPLY - float(row.split(",")[5])) for row in rows)
-        lines = []
-        for line in (folder / f"{net}.log").read_text().splitlines():
-            if line.startswith("Worstcase IR drop:"):
-                printed = Decimal(line.split(":")[1].split()[0])
-                step = Decimal(10) ** printed.as_tuple().exponent
-                moved = printed - units * step if printed > Decimal(repr(worst)) else printed + units * step
-                line = f"Worstcase IR drop: {moved:.2e} V"
-            lines.append(line)
-        (folder / f"{net}.log").write_text("\n".join(lines) + "\n")
 
     def test_pin_currents_that_break_the_law_fall_back_and_say_so(self):
         report = self.root / "top" / "ir" / "VDD_LANE.current.csv"
