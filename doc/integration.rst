@@ -511,7 +511,7 @@ make the layout's figures better than sign-off's.
 Static drop maps
 ----------------
 
-The maps of release 1.1 were drawn by ``make ir-maps`` (the fixed script of ``ab155f8``, on the release run's reports) from
+The maps of release 1.1 were drawn by ``scripts/ir_map.py`` as it stood at ``ab155f8`` (since reverted; ``make ir-maps`` fails on these reports, as the README lists) from
 the static drop reports of top sign-off 6 and lane sign-off 11, and each
 caption names its run, its commit, the worst figure, its place and the
 limit. Inside each lane cell the map adds the top's drop at the lane's pins

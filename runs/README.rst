@@ -124,7 +124,7 @@ Lane sign-off 11, top sign-off 6 and route 9c's build by ``make signoff`` ran on
 ``abada84``, the release run of release 1.1 (``release-1.1.rst``), with ``--record``.
 
 The IR maps ``ir_lmh_top_VDD.png``, ``ir_lmh_top_VDD_LANE.png``, ``ir_lmh_top_VSS.png``,
-``ir_lmh_lane_VDD.png`` and ``ir_lmh_lane_VSS.png`` were drawn by ``scripts/ir_map.py`` of ``ab155f8`` on the reports of the release run of release 1.1, from top sign-off 6 and lane
+``ir_lmh_lane_VDD.png`` and ``ir_lmh_lane_VSS.png`` were drawn by ``scripts/ir_map.py`` as it stood at ``ab155f8`` (reverted by ``6e8a954``) on the reports of the release run of release 1.1, from top sign-off 6 and lane
 sign-off 11 (``abada84``); those named ``_route8`` by ``make ir-maps`` in the release run of release
 1.0, from top sign-off 4 and lane sign-off 8 (``cd584ec``); those named ``_route7h`` by ``scripts/ir_map.py``
 from the IR run of top route 7h (``42035f6``) and lane sign-off 7 (``677258f``), and those named

@@ -2,14 +2,14 @@ Release 1.1
 ===========
 
 Release 1.1 is the layout that commit ``abada84`` builds: lane route 5 (``runs/lane-route-5.rst``) and top
-route 9c (``runs/top-route-9.rst``). The commits after it add the records of this run and a fix of the IR
-maps' own check (``ab155f8``, below); no file that the layout or the sign-off command reads differs
-from ``abada84``.
+route 9c (``runs/top-route-9.rst``). The commits after it add the records of this run and a wider tolerance for the IR
+maps' own check (``ab155f8``, below), which was reverted (``6e8a954``); no file that the build or the
+sign-off command reads differs from ``abada84``.
 
 **Both levels are signed off; the engine is not.** The lane gives SIGNOFF PASS (lane sign-off 11) and
 the top with its eight lanes SIGNOFF PASS (top sign-off 6, 29 checks passed, DRC and LVS among them).
 Two of the project's own checks in ``make signoff`` fail: flat timing of the top with its eight lanes,
-and the IR maps, whose own consistency check was too strict (below).
+and the IR maps, on their check that the drop reports come from one run (below).
 
 The run
 -------
@@ -34,7 +34,7 @@ run of ``6fa63bf``. Its parts, in the order they ended::
   mutant-proofs                      passed  16:36:54
   handoff                            passed  16:37:19   every view built; the lane model check passes
   top-signoff                        passed  18:41:07   SIGNOFF PASS lmh_top
-  ir-maps                            FAILED  18:41:20   the IR maps' own check, fixed after the run
+  ir-maps                            FAILED  18:41:20   the IR maps' one-run check, on VDD_LANE
 
 The top's last lines::
 
@@ -82,15 +82,15 @@ Lane model, largest difference                 0.75 ps (FF)                0.75 
 =============================================  ==========================  ==========================
 
 ``make ir-maps`` stopped on ``VDD_LANE``, as in the release run of ``6fa63bf``: the solver printed the
-worst drop as 8.28e-03 V while its voltage report's worst lane pin reads 8.286 mV, and the script took
-the two for files of different runs. The check now allows one unit of the last printed digit
-(``ab155f8``, with a test that fails on the old check and one that still fails at two units). The maps
-in ``runs/`` (``ir_lmh_top_VDD.png``, ``ir_lmh_top_VDD_LANE.png``, ``ir_lmh_top_VSS.png``,
-``ir_lmh_lane_VDD.png``, ``ir_lmh_lane_VSS.png``) were drawn by that script, run by hand after the run on
-its reports with the arguments of ``make ir-maps``. The worst lane cell of ``VDD_LANE`` reads 10.6 mV
-(1.52%) with both levels' drops added, against 2.4%, and of ``VSS`` 7.84 mV (1.12%). The lanes' pin
-shapes had no node of the top's grid at their middle, so the map takes each lane's one value from the
-top's report along its ``VDD_LANE`` pins, as its caption says.
+worst drop as 8.28e-03 V while its voltage report's worst lane pin reads 8.286 mV, 0.6 of a unit of the
+last printed digit beyond rounding, and the script takes that for files of two runs. A copy of the
+script that allowed one unit (``ab155f8``) drew the maps in ``runs/`` (``ir_lmh_top_VDD.png``,
+``ir_lmh_top_VDD_LANE.png``, ``ir_lmh_top_VSS.png``, ``ir_lmh_lane_VDD.png``, ``ir_lmh_lane_VSS.png``), run
+by hand on this run's reports with the arguments of ``make ir-maps``. That change weakened the check and
+was reverted (``6e8a954``), so ``make ir-maps`` stays a listed miss. The worst lane cell of ``VDD_LANE``
+reads 10.6 mV (1.52%) with both levels' drops added, against 2.4%, and of ``VSS`` 7.84 mV (1.12%). The
+lanes' pin shapes had no node of the top's grid at their middle, so the map takes each lane's one value
+from the top's report along its ``VDD_LANE`` pins, as its caption says.
 
 Open items
 ----------
@@ -103,3 +103,4 @@ Open items
 * Mutants lane 102 and top 109 survive the testbenches; they change an output only after inputs that
   the interface rules out.
 * The top's abstract (LEF) and the hand-off parasitics have no check of their own.
+* ``make ir-maps`` fails on ``VDD_LANE`` (printed 8.28e-03 V against 8.286 mV in the voltage report).

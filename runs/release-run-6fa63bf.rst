@@ -63,8 +63,9 @@ What failed, and why
   hidden-state inputs, as on route 9b in the work tree; every other mode and corner met it.
 * IR maps: ``scripts/ir_map.py`` stopped on ``VDD_LANE``, whose solver printed its worst drop as
   8.28e-03 V while its voltage report's worst lane pin reads 8.286 mV; the script took that for two
-  runs' files. The check now allows one unit of the last printed digit (``ab155f8``). Run again with it
-  on this run's reports (not committed as pictures), it drew every map; the worst lane cell of
+  runs' files. A copy that allowed one unit of the last printed digit (``ab155f8``, reverted by
+  ``6e8a954`` as a weaker check) drew every map from this run's reports (not committed as pictures);
+  the worst lane cell of
   ``VDD_LANE`` read 10.6 mV (1.52%) with both levels' drops added, against 2.4%.
 
 Figures

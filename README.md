@@ -10,9 +10,9 @@ externally switched rail.
 ![The routed top, route 9c of release 1.1: eight lanes in a row and the band of the top's own rows above them](runs/lmh_top_route9c.png)
 
 **Release 1.1** is commit `abada84`, built and judged by one `make signoff` from a clean checkout in
-2 h 32 min (`runs/release-1.1.rst`). The commits after it add the run's records and a fix of the IR
-maps' own check (`ab155f8`), which the run's `make ir-maps` did not yet have; no file that the layout or
-the sign-off command reads differs from `abada84`. Release 1.0 (`cd584ec`, `runs/release-1.0.rst`) is
+2 h 32 min (`runs/release-1.1.rst`). The commits after it add only the run's records; a wider tolerance
+for the IR maps' own check (`ab155f8`) was reverted (`6e8a954`), so no file that the build or the
+sign-off command reads differs from `abada84`. Release 1.0 (`cd584ec`, `runs/release-1.0.rst`) is
 superseded. An earlier release run, of `6fa63bf`, failed the top's clock
 checks (`runs/release-run-6fa63bf.rst`), which the ECO's clock edits of top route 9c mend.
 
@@ -20,7 +20,8 @@ checks (`runs/release-run-6fa63bf.rst`), which the ECO's clock edits of top rout
 (`lmh_lane`, lane sign-off 11) and the top with its eight lanes (`lmh_top`, top sign-off 6, every one
 of its checks from DRC and LVS to slack, clocks and IR). Two of the project's own checks in `make
 signoff` failed in that run: flat timing of the top with its eight lanes, on the functional setup at SS,
-and the IR maps, whose consistency check was too strict and passes since `ab155f8` on the same reports.
+and the IR maps (`make ir-maps`), whose check that the drop reports come from one run stops on
+`VDD_LANE`: the solver prints 8.28e-03 V, its voltage report's worst lane pin reads 8.286 mV.
 The lane's timing model check, which failed in release 1.0, passes since lane route 5
 (`runs/lane-route-5.rst`). The RTL is frozen at commit `677258f`.
 The lane width `LANE_WEIGHTS` is 4 (`runs/lane-width.rst`). Figures below come from the runs named in
@@ -37,7 +38,7 @@ The lane width `LANE_WEIGHTS` is 4 (`runs/lane-width.rst`). Figures below come f
 | Flat timing, top with eight lanes | slack >= 0 | **missed**: func SS setup -21.2 ps (-4,045 ps in all) (`w_data`, `hs_tdata`); every other mode and corner met | release run |
 | SLVT share | at most 32% of cells | lane 2.8%, top 10.9% | lane route 5; release run (`make top-check`) |
 | Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.34%; top `VDD` 0.81%, `VDD_LANE` 1.18%, `VSS` 1.05% (route 5's grid: 1.00%, 4.91%, 4.34%) | lane sign-off 11; top sign-off 6; top sign-off 3 |
-| Static drop maps | (deliverable) | `runs/ir_lmh_top_VDD_LANE.png`, `runs/ir_lmh_top_VSS.png`, `runs/ir_lmh_top_VDD.png`, `runs/ir_lmh_lane_VDD.png`, `runs/ir_lmh_lane_VSS.png`: worst lane cell of `VDD_LANE` 10.6 mV (1.52%) with both levels added, against 2.4% | release run's reports (`scripts/ir_map.py` of `ab155f8`) |
+| Static drop maps | (deliverable) | `runs/ir_lmh_top_VDD_LANE.png`, `runs/ir_lmh_top_VSS.png`, `runs/ir_lmh_top_VDD.png`, `runs/ir_lmh_lane_VDD.png`, `runs/ir_lmh_lane_VSS.png`: worst lane cell of `VDD_LANE` 10.6 mV (1.52%) with both levels added, against 2.4% | release run's reports, drawn by `scripts/ir_map.py` of `ab155f8` (reverted; `make ir-maps` fails, see below) |
 | Isolation: cells before a clamp or between two lanes | none | 0 and 0 (route 5: 352 and 198) | release run (`make top-check`) |
 | Lane utilization at RTL freeze | 53% | 53.0% at synthesis, 58.5% routed | lane sign-off 11 |
 | Channels between lanes | at most 12 um | 9.97 to 10.01 um | release run (`make top-check`) |
@@ -78,6 +79,10 @@ Signed off, by the sign-off command in the release run on `abada84` (`runs/relea
   under the interface's step order (`make mutant-proofs`, `runs/mutant-proofs.rst`); lane 102 and top
   109 change an output only after inputs that the interface rules out, for which the specification
   defines no result, so no test written from it can catch them.
+* `make ir-maps` fails on release 1.1's reports: its check that the solver's printed worst drop rounds
+  to the worst of its voltage report misses on `VDD_LANE` by 0.6 of a unit in the last printed digit
+  (8.28e-03 V against 8.286 mV). The committed maps were drawn by a copy of the script that allowed one
+  unit (`ab155f8`), which was reverted, since it weakened the check (`runs/release-1.1.rst`).
 * The top's abstract (LEF) and the hand-off parasitics have no check of their own.
 * Weaknesses found: the top's ECO runs with no dont-use list, so its repair placed 2,575 HB delay cells
   that the list bars elsewhere (trials with the list set are in `runs/top-route-9.rst`); `pwr_lane_req`
