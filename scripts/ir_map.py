@@ -58,20 +58,27 @@ def ends_whole(path):
 
 # Sign-off reports
 
+LOG_FIGURES = {"Supply voltage": "V", "Maximum current": "A", "Average current": "A"}
+
+
 def read_log(path):
-    """The supply, the worst drop as printed and the count of grid segments that the solver gave one net."""
+    """The supply as printed, the largest and mean segment current as printed, and the count of grid
+    segments, from the solver's log of one net."""
     try:
         text = Path(path).read_text()
     except OSError as error:
         raise MapError(f"cannot read {path}: {error.strerror}") from None
     found = {}
-    for key in ("Supply voltage", "Worstcase IR drop"):
-        match = re.search(rf"^{key}\s*:\s*(\S+) V\s*$", text, re.M)
+    for key, unit in LOG_FIGURES.items():
+        match = re.search(rf"^{key}\s*:\s*({NUMBER}) {unit}\s*$", text, re.M)
         if not match:
             raise MapError(f"{path} has no '{key}' line")
         found[key] = match.group(1)
     segments = re.search(r"^Number of resistors\s*:\s*(\d+)\s*$", text, re.M)
-    return float(found["Supply voltage"]), found["Worstcase IR drop"], int(segments.group(1)) if segments else None
+    if not segments:
+        raise MapError(f"{path} has no 'Number of resistors' line")
+    found["Number of resistors"] = int(segments.group(1))
+    return found
 
 
 def read_voltages(path):
@@ -102,6 +109,29 @@ def read_voltages(path):
         raise MapError(f"{path} holds no voltages")
     x, y, volts = (np.frombuffer(column, dtype=float) for column in columns)
     return {"name": np.array(names, dtype=object), "pin": np.array(pins, dtype=object), "x": x, "y": y, "volts": volts}
+
+
+def read_segment_currents(path):
+    """Every segment current of the current report as written, and half a unit of its last printed digit."""
+    ends_whole(path)
+    with open_text(path) as stream:
+        header = stream.readline().rstrip("\r\n").split(",")
+        missing = [column for column in CURRENT_COLUMNS if column not in header]
+        if missing:
+            raise MapError(f"{path}: no column {', '.join(missing)} in its header")
+        lines = stream.read().splitlines()
+    at = header.index("Current")
+    texts = []
+    for number, line in enumerate(lines, 2):
+        fields = line.split(",")
+        if len(fields) != len(header) or not re.fullmatch(NUMBER, fields[at]):
+            raise MapError(f"{path}:{number}: cannot read '{line}'")
+        texts.append(fields[at])
+    if not texts:
+        raise MapError(f"{path} holds no segments")
+    values = np.array([float(text) for text in texts])
+    halves = np.array([half_unit(text) for text in texts])
+    return values, halves
 
 
 def read_pin_currents(path, layer, dbu, segments):
@@ -166,10 +196,59 @@ def read_sheet_resistance(path, layer):
         raise MapError(f"{path} gives no sheet resistance for {layer}") from None
 
 
-def agrees(value, printed):
-    """VALUE rounds to the number the solver printed."""
-    step = 10.0 ** Decimal(printed).as_tuple().exponent
-    return abs(value - float(printed)) <= 0.5 * step + 1e-12
+def half_unit(text):
+    """Half a unit of the last digit of a number as printed: how far the printed value may lie from the exact one.
+
+    A number printed in exponent form has a leading digit other than 0 unless it is exactly zero."""
+    number = Decimal(text)
+    return 0.0 if number == 0 else 0.5 * 10.0 ** number.as_tuple().exponent
+
+
+def agrees(value, spread, printed):
+    """A value known to within SPREAD can round to the number the solver printed."""
+    return abs(value - float(printed)) <= half_unit(printed) + spread + 1e-15 * abs(value)
+
+
+def written_in_order(paths):
+    """Each file was last written no earlier than the one before it."""
+    times = []
+    for path in paths:
+        try:
+            times.append((Path(path).stat().st_mtime_ns, path))
+        except OSError as error:
+            raise MapError(f"cannot read {path}: {error.strerror}") from None
+    for (before, first), (after, second) in zip(times, times[1:]):
+        if after < before:
+            raise MapError(f"{second} was written before {first}")
+
+
+def check_one_run(stem, log):
+    """The solver's log, its deck and its two reports of one net come from one run.
+
+    The log prints the count of grid segments, their largest current and their mean, which the
+    current report lists one by one, so those must agree: the count exactly, the two currents
+    within the rounding of both files. The log's worst drop is no such figure: it is the worst of
+    the grid's nodes, while the voltage report gives each instance's own terminal, which hangs below
+    the grid by its own connection and may read more. So the voltage report is tied to the run by
+    time: the run writes its deck, then both reports, then ends its log."""
+    values, halves = read_segment_currents(f"{stem}.current.csv")
+    count = log["Number of resistors"]
+    if len(values) != count:
+        raise MapError(f"{stem}.current.csv holds {len(values)} segments where the solver's log counts {count}: "
+                       "the files are not of one run, or the report is cut short")
+    largest = int(np.argmax(values))
+    if not agrees(values[largest], halves[largest], log["Maximum current"]):
+        raise MapError(f"{stem}.current.csv has a largest current of {values[largest]:.4g} A where {stem}.log "
+                       f"prints {log['Maximum current']} A: the files are not of one run")
+    mean = float(values.mean())
+    if not agrees(mean, float(halves.mean()), log["Average current"]):
+        raise MapError(f"{stem}.current.csv has a mean current of {mean:.4g} A where {stem}.log prints "
+                       f"{log['Average current']} A: the files are not of one run")
+    try:
+        written_in_order([f"{stem}.tcl", f"{stem}.voltage.csv", f"{stem}.log"])
+        written_in_order([f"{stem}.tcl", f"{stem}.current.csv", f"{stem}.log"])
+    except MapError as error:
+        raise MapError(f"{error}: the files are not of one run") from None
 
 
 # LEF and DEF
@@ -740,18 +819,15 @@ class Run:
     def net(self, net, volts):
         if net not in self.reports:
             stem = self.stem(net)
-            supply, printed, segments = read_log(f"{stem}.log")
+            log = read_log(f"{stem}.log")
+            supply = float(log["Supply voltage"])
             if supply not in (0.0, volts):
                 raise MapError(f"{stem}.log gives {net} a supply of {supply} V, neither {volts} V nor ground")
             report = read_voltages(f"{stem}.voltage.csv")
+            check_one_run(stem, log)
             report["drop"] = np.abs(supply - report["volts"])
             report["supply"] = supply
-            report["segments"] = segments
-            worst = int(np.argmax(report["drop"]))
-            if not agrees(report["drop"][worst], printed):
-                raise MapError(f"{stem}.voltage.csv has its worst drop {report['drop'][worst]:.4g} V at "
-                               f"{report['name'][worst]}, where {stem}.log prints {printed} V: "
-                               "the files are not of one run")
+            report["segments"] = log["Number of resistors"]
             self.reports[net] = report
         return self.reports[net]
 

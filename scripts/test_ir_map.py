@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """The IR maps on a two-lane top whose grid is solved here, and on broken copies of its reports."""
+import os
 import shutil
 import subprocess
 import sys
@@ -114,16 +115,25 @@ def voltage_rows(points, pin):
         f"{name},{pin},M1,{x:.4f},{y:.4f},{volts:.6f}" for name, x, y, volts in points]
 
 
-def write_net(folder, net, rows, supply, segments=()):
+CURRENT_HEADER = "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"
+
+
+def write_net(folder, net, rows, supply, segments=None):
+    """One net's files in the order a sign-off run writes them: its deck, the voltage and current reports,
+    then its log. SEGMENTS are (the segment's nodes, its exact current); without them, a few stand in."""
+    if segments is None:
+        segments = [(f"M1,{index:.4f},0.0000,M1,{index + 1:.4f},0.0000", 1.2345e-5 * (index + 1) ** 1.5)
+                    for index in range(7)]
     drops = [abs(supply - float(row.split(",")[5])) for row in rows[1:]]
+    currents = np.array([current for _, current in segments])
+    (folder / f"{net}.tcl").write_text(f'set ::so::ohms [list "M7" "{SHEET_OHMS}" "M8" "{SHEET_OHMS}"]\n')
     (folder / f"{net}.voltage.csv").write_text("\n".join(rows) + "\n")
-    log = f"Net              : {net}\nSupply voltage   : {supply:.2e} V\nWorstcase IR drop: {max(drops):.2e} V\n"
-    if segments:
-        header = "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"
-        (folder / f"{net}.current.csv").write_text("\n".join([header] + segments) + "\n")
-        (folder / f"{net}.tcl").write_text(f'set ::so::ohms [list "M7" "{SHEET_OHMS}" "M8" "{SHEET_OHMS}"]\n')
-        log += f"Number of resistors: {len(segments)}\n"
-    (folder / f"{net}.log").write_text(log)
+    (folder / f"{net}.current.csv").write_text(
+        "\n".join([CURRENT_HEADER] + [f"{nodes},{current:.3e}" for nodes, current in segments]) + "\n")
+    (folder / f"{net}.log").write_text(
+        f"Net              : {net}\nSupply voltage   : {supply:.2e} V\nWorstcase IR drop: {max(drops):.2e} V\n"
+        f"Maximum current    : {currents.max():.2e} A\nAverage current    : {currents.mean():.2e} A\n"
+        f"Number of resistors: {len(segments)}\n")
 
 
 def build(root):
@@ -150,8 +160,8 @@ def build(root):
         for a, b, siemens, listed in edges:
             if listed:
                 (layer_a, x_a, y_a), (layer_b, x_b, y_b) = nodes[a], nodes[b]
-                segments.append(f"{layer_a},{x_a / 1000:.4f},{y_a / 1000:.4f},{layer_b},{x_b / 1000:.4f},"
-                                f"{y_b / 1000:.4f},{abs(siemens * (volts[a] - volts[b])):.3e}")
+                segments.append((f"{layer_a},{x_a / 1000:.4f},{y_a / 1000:.4f},{layer_b},{x_b / 1000:.4f},"
+                                 f"{y_b / 1000:.4f}", abs(siemens * (volts[a] - volts[b]))))
         write_net(top_ir, net, voltage_rows(points, pin), supply, segments)
         solved[net] = (nodes, volts)
 
@@ -180,6 +190,12 @@ class IrMapTest(unittest.TestCase):
 
     def run_maps(self):
         return subprocess.run(command(self.root, self.root / "maps"), capture_output=True, text=True)
+
+    def rewrite(self, report, text):
+        """A report of the same run with other contents: written, then its log ends after it."""
+        report.write_text(text)
+        log = report.with_name(report.name.split(".")[0] + ".log")
+        os.utime(log, ns=(report.stat().st_mtime_ns,) * 2)
 
     def assert_fails(self, *words):
         result = self.run_maps()
@@ -225,36 +241,36 @@ class IrMapTest(unittest.TestCase):
     def test_truncated_report_fails(self):
         report = self.root / "top" / "ir" / "VSS.voltage.csv"
         text = report.read_text()
-        report.write_text(text[:len(text) - 9])
+        self.rewrite(report, text[:len(text) - 9])
         self.assert_fails("cut short")
 
     def test_truncated_current_report_fails(self):
         report = self.root / "top" / "ir" / "VDD_LANE.current.csv"
         text = report.read_text()
-        report.write_text(text[:text.index("\n", len(text) // 2) - 3])
+        self.rewrite(report, text[:text.index("\n", len(text) // 2) - 3])
         self.assert_fails("VDD_LANE.current.csv", "cut short")
 
     def test_current_report_short_of_lines_fails(self):
         report = self.root / "top" / "ir" / "VSS.current.csv"
         lines = report.read_text().splitlines()
-        report.write_text("\n".join(lines[:-5]) + "\n")
+        self.rewrite(report, "\n".join(lines[:-5]) + "\n")
         self.assert_fails(f"holds {len(lines) - 6} segments where the solver's log counts {len(lines) - 1}")
 
     def test_missing_column_fails(self):
         report = self.root / "lane" / "ir" / "VDD.voltage.csv"
-        report.write_text(report.read_text().replace("Voltage", "Volts", 1))
+        self.rewrite(report, report.read_text().replace("Voltage", "Volts", 1))
         self.assert_fails("no column Voltage")
 
     def test_unparsed_line_fails(self):
         report = self.root / "top" / "ir" / "VDD.voltage.csv"
         lines = report.read_text().splitlines()
         lines[3] = lines[3].rsplit(",", 1)[0] + ",0.69x"
-        report.write_text("\n".join(lines) + "\n")
+        self.rewrite(report, "\n".join(lines) + "\n")
         self.assert_fails("VDD.voltage.csv:4", "cannot read")
 
     def test_net_without_points_fails(self):
         report = self.root / "top" / "ir" / "VDD.voltage.csv"
-        report.write_text(report.read_text().splitlines()[0] + "\n")
+        self.rewrite(report, report.read_text().splitlines()[0] + "\n")
         self.assert_fails("holds no voltages")
 
     def test_missing_file_fails(self):
@@ -265,6 +281,66 @@ class IrMapTest(unittest.TestCase):
         shutil.copy(self.root / "top" / "ir" / "VDD_LANE.log", self.root / "top" / "ir" / "VSS.log")
         self.assert_fails("not of one run")
 
+    def set_log(self, net, key, value):
+        log = self.root / "top" / "ir" / f"{net}.log"
+        lines = [f"{line.split(':')[0]}: {value}" if line.startswith(key) else line
+                 for line in log.read_text().splitlines()]
+        log.write_text("\n".join(lines) + "\n")
+
+    def test_terminal_drop_beyond_the_grids_worst_passes(self):
+        # The release 1.1 case: the solver prints the worst of its grid's nodes, 0.6 of a unit below the
+        # worst lane terminal of its voltage report, which hangs below the grid by its own connection
+        report = ir_map.read_voltages(self.root / "top" / "ir" / "VDD_LANE.voltage.csv")
+        worst = float(np.abs(SUPPLY - report["volts"]).max())
+        self.set_log("VDD_LANE", "Worstcase IR drop", f"{worst - 0.6 * 10 ** (np.floor(np.log10(worst)) - 2):.2e} V")
+        result = self.run_maps()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+
+    def test_log_without_a_current_line_fails(self):
+        log = self.root / "top" / "ir" / "VDD_LANE.log"
+        log.write_text("".join(line for line in log.read_text().splitlines(True) if not line.startswith("Maximum")))
+        self.assert_fails("VDD_LANE.log has no 'Maximum current' line")
+
+    def test_largest_current_of_another_run_fails(self):
+        report = self.root / "top" / "ir" / "VDD.current.csv"
+        largest = max(float(line.rsplit(",", 1)[1]) for line in report.read_text().splitlines()[1:])
+        self.set_log("VDD", "Maximum current", f"{largest * 1.02:.2e} A")
+        self.assert_fails("VDD.current.csv has a largest current", "not of one run")
+
+    def test_largest_current_within_both_roundings_passes_and_one_unit_more_fails(self):
+        # The report prints four digits and the log three: 2.285e-04 in the report may be the
+        # 2.2849e-04 that the log rounds to 2.28e-04, but not what it rounds to 2.27e-04
+        report = self.root / "top" / "ir" / "VDD.current.csv"
+        lines = report.read_text().splitlines()
+        at = max(range(1, len(lines)), key=lambda index: float(lines[index].rsplit(",", 1)[1]))
+        lines[at] = lines[at].rsplit(",", 1)[0] + ",2.285e-04"
+        self.rewrite(report, "\n".join(lines) + "\n")
+        mean = np.mean([float(line.rsplit(",", 1)[1]) for line in lines[1:]])
+        self.set_log("VDD", "Average current", f"{mean:.2e} A")
+        self.set_log("VDD", "Maximum current", "2.28e-04 A")
+        result = self.run_maps()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.set_log("VDD", "Maximum current", "2.27e-04 A")
+        self.assert_fails("largest current of 0.0002285 A where", "prints 2.27e-04 A")
+
+    def test_mean_current_of_another_run_fails(self):
+        report = self.root / "top" / "ir" / "VSS.current.csv"
+        mean = np.mean([float(line.rsplit(",", 1)[1]) for line in report.read_text().splitlines()[1:]])
+        self.set_log("VSS", "Average current", f"{mean * 1.03:.2e} A")
+        self.assert_fails("VSS.current.csv has a mean current", "not of one run")
+
+    def test_voltage_report_older_than_the_deck_fails(self):
+        folder = self.root / "top" / "ir"
+        deck = (folder / "VDD_LANE.tcl").stat().st_mtime
+        os.utime(folder / "VDD_LANE.voltage.csv", (deck - 10, deck - 10))
+        self.assert_fails("VDD_LANE.tcl", "VDD_LANE.voltage.csv was written before", "not of one run")
+
+    def test_current_report_after_the_log_fails(self):
+        folder = self.root / "lane" / "ir"
+        end = (folder / "VSS.log").stat().st_mtime
+        os.utime(folder / "VSS.current.csv", (end + 10, end + 10))
+        self.assert_fails("VSS.log was written before", "VSS.current.csv", "not of one run")
+
     def test_pin_currents_that_break_the_law_fall_back_and_say_so(self):
         report = self.root / "top" / "ir" / "VDD_LANE.current.csv"
         lines = report.read_text().splitlines()
@@ -273,7 +349,11 @@ class IrMapTest(unittest.TestCase):
         fields = lines[chain].split(",")
         fields[-1] = f"{3 * float(fields[-1]):.3e}"
         lines[chain] = ",".join(fields)
-        report.write_text("\n".join(lines) + "\n")
+        self.rewrite(report, "\n".join(lines) + "\n")
+        # The solver that wrote these currents prints their largest and mean in its log
+        currents = [float(line.rsplit(",", 1)[1]) for line in lines[1:]]
+        self.set_log("VDD_LANE", "Maximum current", f"{max(currents):.2e} A")
+        self.set_log("VDD_LANE", "Average current", f"{np.mean(currents):.2e} A")
         result = self.run_maps()
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         self.assertIn("taken as the lane's one value", result.stdout)
