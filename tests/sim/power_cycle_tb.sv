@@ -39,6 +39,7 @@ module power_cycle_tb;
   localparam logic [11:0] REG_STEP_COUNT = 12'h02C;
   localparam logic [31:0] ENGINE_ID = 32'h4C4D_4801;
   localparam logic [31:0] CMD_START = 32'h1;
+  localparam logic [31:0] CMD_POWER_UP = 32'h2;
   localparam logic [31:0] CMD_POWER_DOWN = 32'h4;
   localparam logic [31:0] ST_BUSY = 32'h01;
   localparam logic [31:0] ST_EMIT = 32'h02;
@@ -46,6 +47,7 @@ module power_cycle_tb;
   localparam logic [31:0] ST_POWER = 32'h60;
   localparam logic [31:0] ST_CORE_RESET = 32'h80;
   localparam logic [31:0] POWER_OFF = 32'h00;
+  localparam logic [31:0] POWER_RISING = 32'h20;
   localparam logic [31:0] POWER_ON = 32'h40;
   localparam int PWR_OFF_MIN_CYCLES = 64;
 
@@ -53,6 +55,11 @@ module power_cycle_tb;
   localparam int RESULT_BEATS = 36;
   localparam int SCAN_PORTS = 37;
   localparam int LANE_SCAN_PORTS = 32;
+
+  // Clamps of the power intent: one control for each lane and one for lane 7's merge output, and six
+  // gates on each lane and 48 on the merge output
+  localparam int CLAMP_CONTROLS = 9;
+  localparam int CLAMP_GATES = 8 * 6 + 48;
 
   // Vectors of the two steps (slot 0 and slot 1)
   localparam int HS_MAX = 4 * 4096 / 32;
@@ -144,6 +151,9 @@ module power_cycle_tb;
   logic [SCAN_PORTS-1:0] scan_unknown_ports = '0;
   bit armed = 1'b0;
   int core_cycle = 0;
+  bit clamp_watch = 1'b0;
+  int clamp_samples = 0;
+  string clamp_scenario = "";
 
   function automatic void fail(input string message);
     errors++;
@@ -158,6 +168,7 @@ module power_cycle_tb;
   task automatic conclude(input string why);
     $display("power-cycle-sim: %0d core cycles, %0d unknown-output samples reported, lanes off %0d times",
              core_cycle, unknown_reports, rail_falls);
+    $display("power-cycle-sim: clamps watched in %0d core-clock samples", clamp_samples);
     $display("power-cycle-sim: scan_out had an unknown bit in %0d core-clock samples, on the ports %b (%s)",
              scan_unknown_samples, scan_unknown_ports,
              "the lanes' are checked only while the clamps hold them");
@@ -196,9 +207,41 @@ module power_cycle_tb;
     if (!pwr_lane_good) clamps_closed = 1'b1;
   end
 
+  // Clamps through the power-up scenarios. While clamp_watch is set every clamp control must be 1 and
+  // every clamp gate 0 at each core-clock sample, whatever the rail does. The probe is written by the
+  // run script from the power intent's names.
+
+  clamp_probe #(.CONTROLS(CLAMP_CONTROLS), .GATES(CLAMP_GATES)) clamps ();
+
+  function automatic void check_clamps();
+    int controls_open;
+    int gates_open;
+    string first;
+    clamp_samples++;
+    if (clamps.controls === '1 && clamps.gates === '0) return;
+    controls_open = 0;
+    gates_open = 0;
+    first = "";
+    for (int i = 0; i < CLAMP_CONTROLS; i++) begin
+      if (clamps.controls[i] !== 1'b1) begin
+        if (controls_open++ == 0) first = $sformatf("%s is %b", clamps.control_names[i], clamps.controls[i]);
+      end
+    end
+    for (int i = 0; i < CLAMP_GATES; i++) begin
+      if (clamps.gates[i] !== 1'b0) begin
+        if (controls_open == 0 && gates_open == 0) first = $sformatf("%s is %b", clamps.gate_names[i], clamps.gates[i]);
+        gates_open++;
+      end
+    end
+    fail($sformatf("clamp open in %s: %s (%0d of %0d controls not 1, %0d of %0d gates not 0, rail %s, pwr_lane_good %b)",
+                   clamp_scenario, first, controls_open, CLAMP_CONTROLS, gates_open, CLAMP_GATES,
+                   vdd_lane ? "on" : "off", pwr_lane_good));
+  endfunction
+
   task automatic check_known(input string domain);
     if (!armed) return;
     if (domain == "core") begin
+      if (clamp_watch) check_clamps();
       if ($isunknown({w_ready, hs_tready, res_tvalid, res_tdata, res_tlast})) begin
         unknown_reports++;
         fail($sformatf("unknown output: w_ready %b hs_tready %b res_tvalid %b res_tlast %b res_tdata %h (rail %s)",
@@ -231,6 +274,20 @@ module power_cycle_tb;
       end
     end
   endtask
+
+  // The lanes' clock and reset as lane 0 takes them. The clock starts once the core has seen power-good.
+
+  int lane_clock_edges = 0;
+  int lane_clock_mark = 0;
+  real lane_clock_first_ns = 0.0;
+  int lane_reset_releases = 0;
+
+  always @(posedge dut.u_lane0.clk) begin
+    if (lane_clock_edges == lane_clock_mark) lane_clock_first_ns = $realtime;
+    lane_clock_edges++;
+  end
+
+  always @(posedge dut.u_lane0.rst_n) lane_reset_releases++;
 
   // Clocks, with the samples before each rising edge
 
@@ -268,7 +325,12 @@ module power_cycle_tb;
   end
 
   // Regulator and rail. A request that falls before power-good has risen still ends with power-good low
-  // and the rail off.
+  // and the rail off. The sequence can hold power-good back (good_held) and make the regulator lose the
+  // rail while the request is high (lose_good), which lowers power-good at once.
+
+  bit good_held = 1'b0;
+  bit good_ready = 1'b0;
+  bit lose_good = 1'b0;
 
   task automatic regulator_wait(input real limit_ns, input bit request);
     for (real waited = 0.0; waited < limit_ns && (pwr_lane_req === 1'b1) == request; waited += 0.1) #0.1;
@@ -282,39 +344,60 @@ module power_cycle_tb;
       rail_rises++;
       $display("rail on at %0.3f ns", $realtime);
       regulator_wait(GOOD_RISE_NS, 1'b1);
+      good_ready = 1'b1;
+      wait (!good_held || pwr_lane_req !== 1'b1);
+      good_ready = 1'b0;
       if (pwr_lane_req === 1'b1) begin
         pwr_lane_good = 1'b1;
         $display("pwr_lane_good high at %0.3f ns", $realtime);
-        wait (pwr_lane_req !== 1'b1);
+        wait (pwr_lane_req !== 1'b1 || lose_good);
       end
-      #(GOOD_FALL_NS);
+      if (!lose_good) #(GOOD_FALL_NS);
       pwr_lane_good = 1'b0;
-      $display("pwr_lane_good low at %0.3f ns", $realtime);
+      $display("pwr_lane_good low at %0.3f ns%s", $realtime, lose_good ? ", rail lost" : "");
       #(RAIL_FALL_NS);
       vdd_lane = 1'b0;
       rail_falls++;
       $display("rail off at %0.3f ns", $realtime);
+      lose_good = 1'b0;
+      // After a loss the request is still high, and the next cycle starts only after it falls
+      wait (pwr_lane_req !== 1'b1);
     end
   end
 
   // The engine's side of the handshake: the request rises only with power-good low and the lanes off for
-  // the minimum off time, and falls only after power-good has risen
+  // the minimum off time, and falls only after power-good has risen. The off time counts from the later
+  // of the two falls, which is the request's when the rail was lost.
   int good_fell_cycle = -1000000;
+  int request_fell_cycle = -1000000;
+  real request_fell_ns = 0.0;
+  int off_cycles = 0;
   bit request_seen = 1'b0;
+  bit good_answered = 1'b0;
 
   always @(negedge pwr_lane_good) good_fell_cycle = core_cycle;
+
+  always @(posedge pwr_lane_good) if (request_seen) good_answered = 1'b1;
+
+  function automatic int off_since();
+    return good_fell_cycle > request_fell_cycle ? good_fell_cycle : request_fell_cycle;
+  endfunction
 
   always @(pwr_lane_req) begin
     if (armed && pwr_lane_req === 1'b1 && !request_seen) begin
       request_seen = 1'b1;
+      good_answered = 1'b0;
+      off_cycles = core_cycle - off_since();
       if (pwr_lane_good !== 1'b0) fail("pwr_lane_req rose while pwr_lane_good was high");
-      if (core_cycle - good_fell_cycle < PWR_OFF_MIN_CYCLES) begin
-        fail($sformatf("pwr_lane_req rose %0d core cycles after pwr_lane_good fell, PWR_OFF_MIN is %0d",
-                       core_cycle - good_fell_cycle, PWR_OFF_MIN_CYCLES));
+      if (off_cycles < PWR_OFF_MIN_CYCLES) begin
+        fail($sformatf("pwr_lane_req rose %0d core cycles after pwr_lane_good and pwr_lane_req had fallen, %s %0d",
+                       off_cycles, "PWR_OFF_MIN is", PWR_OFF_MIN_CYCLES));
       end
     end else if (armed && pwr_lane_req === 1'b0 && request_seen) begin
       request_seen = 1'b0;
-      if (pwr_lane_good !== 1'b1) fail("pwr_lane_req fell before pwr_lane_good rose");
+      request_fell_cycle = core_cycle;
+      request_fell_ns = $realtime;
+      if (!good_answered) fail("pwr_lane_req fell before pwr_lane_good rose");
     end
   end
 
@@ -603,12 +686,13 @@ module power_cycle_tb;
 
   // A step: configuration, its beats on offer, START, and the 36 result beats compared with the model
 
-  task automatic run_step(input int slot);
-    int target;
-    int waited;
+  task automatic configure_step(input int slot);
     reg_write(REG_HIDDEN, 32'(case_hidden[slot]));
     reg_write(REG_ROWS, 32'(case_rows[slot]));
     reg_write(REG_ENGINE, 32'(case_engine[slot]));
+  endtask
+
+  task automatic start_step(input int slot, output int target);
     hs_position = 0;
     w_position = 0;
     w_beat_ready = 1'b0;
@@ -618,6 +702,10 @@ module power_cycle_tb;
     target = res_packets + 1;
     reg_write(REG_CTRL, CMD_START);
     $display("%s: started at %0.3f ns", case_name[slot], $realtime);
+  endtask
+
+  task automatic finish_step(input int slot, input int target);
+    int waited;
     waited = 0;
     while (res_packets < target && waited < 20000 + 4 * case_w_beats[slot]) begin
       @(posedge core_clk);
@@ -631,6 +719,174 @@ module power_cycle_tb;
     end
     wait_status(ST_BUSY | ST_EMIT | ST_PHASE, 32'h0, {case_name[slot], " back to idle"});
     if (hs_slot >= 0 || w_slot >= 0) fail({case_name[slot], ": the step did not take all its beats"});
+  endtask
+
+  task automatic run_step(input int slot);
+    int target;
+    configure_step(slot);
+    start_step(slot, target);
+    finish_step(slot, target);
+  endtask
+
+  // Power-ups cut short, each from the lanes off. The clamps are watched from POWER_UP until power-good
+  // rises for the next step. That step's START is written while the lanes power down, so the request
+  // rises again just as the off time has run.
+
+  localparam int SCENARIOS = 3;
+  // Lane clock cycles from its start to the loss of scenario 3, well inside the reset hold
+  localparam int LOSS_LANE_CYCLES = 4;
+  // Core cycles that scenario 1 waits with POWER_DOWN in the core before power-good rises
+  localparam int GOOD_DELAY_CYCLES = 40;
+  // At least this many clamp samples in each scenario
+  localparam int MIN_CLAMP_SAMPLES = 100;
+  // A START written during the power-down completes this many core cycles before the off time has run,
+  // so that it reaches the core while the lanes still count off
+  localparam int CROSSING_MARGIN = 16;
+
+  int scenarios_run = 0;
+  int expected_falls = 0;
+  int expected_rises = 0;
+
+  typedef enum {RAIL, REQUEST, GOOD} level_name;
+
+  function automatic logic level(input level_name which);
+    case (which)
+      RAIL: return vdd_lane;
+      REQUEST: return pwr_lane_req;
+      default: return pwr_lane_good;
+    endcase
+  endfunction
+
+  task automatic wait_level(input string what, input level_name which, input logic value);
+    int waited;
+    waited = 0;
+    while (level(which) !== value && waited < POLL_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (level(which) !== value) begin
+      fail($sformatf("%s: not within %0d core cycles", what, POLL_LIMIT));
+      conclude(what);
+    end
+  endtask
+
+  task automatic power_up_scenario(input int scenario);
+    string name;
+    int samples_before;
+    int edges_before;
+    int edges;
+    int releases_before;
+    int falls_before;
+    int polls;
+    int queued;
+    int target;
+    logic [31:0] status;
+
+    case (scenario)
+      1: name = "scenario 1 (POWER_DOWN before pwr_lane_good rises)";
+      2: name = "scenario 2 (POWER_DOWN after pwr_lane_good rose, before the lanes are on)";
+      default: name = "scenario 3 (pwr_lane_good falls during power-up)";
+    endcase
+
+    // Lanes off after the step before
+    if (vdd_lane) expected_falls++;
+    reg_write(REG_CTRL, CMD_POWER_DOWN);
+    wait_status(ST_POWER, POWER_OFF, {name, ": lanes off before the power-up"});
+    wait_level({name, ": rail off before the power-up"}, RAIL, 1'b0);
+    configure_step(1);
+
+    $display("%s: POWER_UP at %0.3f ns", name, $realtime);
+    clamp_scenario = name;
+    samples_before = clamp_samples;
+    edges_before = lane_clock_edges;
+    lane_clock_mark = lane_clock_edges;
+    releases_before = lane_reset_releases;
+    falls_before = rail_falls;
+    clamp_watch = 1'b1;
+    good_held = (scenario != 3);
+    reg_write(REG_CTRL, CMD_POWER_UP);
+    wait_status(ST_POWER, POWER_RISING, {name, ": lanes powering up"});
+    wait_level({name, ": rail on"}, RAIL, 1'b1);
+
+    case (scenario)
+      1: begin
+        wait (good_ready);
+        // A PWR_OFF_MIN write completes only once the CTRL write before it has crossed to the core
+        reg_write(REG_CTRL, CMD_POWER_DOWN);
+        reg_write(REG_PWR_OFF_MIN, 32'(PWR_OFF_MIN_CYCLES));
+        if (pwr_lane_good !== 1'b0 || pwr_lane_req !== 1'b1) begin
+          fail($sformatf("%s: POWER_DOWN crossed with pwr_lane_req %b and pwr_lane_good %b, not 1 and 0", name,
+                         pwr_lane_req, pwr_lane_good));
+        end
+        repeat (GOOD_DELAY_CYCLES) @(posedge core_clk);
+        good_held = 1'b0;
+      end
+      2: begin
+        wait (good_ready);
+        good_held = 1'b0;
+        reg_write(REG_CTRL, CMD_POWER_DOWN);
+      end
+      default: begin
+        for (int waited = 0; waited < POLL_LIMIT && lane_clock_edges - edges_before < LOSS_LANE_CYCLES; waited++) begin
+          @(posedge core_clk);
+        end
+        if (lane_clock_edges - edges_before < LOSS_LANE_CYCLES || dut.u_lane0.rst_n !== 1'b0) begin
+          fail($sformatf("%s: %0d lane clock cycles with the lanes' reset %b, not %0d with it held", name,
+                         lane_clock_edges - edges_before, dut.u_lane0.rst_n, LOSS_LANE_CYCLES));
+          conclude(name);
+        end
+        lose_good = 1'b1;
+      end
+    endcase
+
+    // The lanes power down and never count as on
+    polls = 0;
+    while (pwr_lane_req === 1'b1 && polls < POLL_LIMIT) begin
+      reg_read(REG_STATUS, status);
+      if ((status & ST_POWER) === POWER_ON) fail({name, ": STATUS.POWER reads on"});
+      polls++;
+    end
+    edges = lane_clock_edges - edges_before;
+    wait_level({name, ": pwr_lane_req falls"}, REQUEST, 1'b0);
+    wait_level({name, ": pwr_lane_good low"}, GOOD, 1'b0);
+    if (edges == 0) begin
+      $display("%s: pwr_lane_req low at %0.3f ns, the lanes' clock did not run", name, request_fell_ns);
+    end else begin
+      $display("%s: pwr_lane_req low at %0.3f ns, the lanes' clock ran %0d cycles from %0.3f ns and their %s %0d times",
+               name, request_fell_ns, edges, lane_clock_first_ns, "reset was released", lane_reset_releases - releases_before);
+    end
+    if (scenario == 1 && edges != 0) begin
+      fail($sformatf("%s: the lanes' clock ran %0d cycles after the power-up was stopped", name, edges));
+    end
+    if (scenario != 1 && edges == 0) begin
+      fail({name, ": the lanes' clock never started, so the engine had not seen pwr_lane_good"});
+    end
+
+    // The next step's START waits in the core for the full off time
+    start_step(1, target);
+    queued = core_cycle - off_since();
+    if (queued > PWR_OFF_MIN_CYCLES - CROSSING_MARGIN) begin
+      fail($sformatf("%s: START written %0d core cycles into the off time, too late to be held by the power-down",
+                     name, queued));
+    end
+    wait_level({name, ": pwr_lane_req rises for the next step"}, REQUEST, 1'b1);
+    if (vdd_lane || rail_falls != falls_before + 1) begin
+      fail($sformatf("%s: the rail fell %0d times and is %s as the request rises", name, rail_falls - falls_before,
+                     vdd_lane ? "on" : "off"));
+    end
+    $display("%s: lanes off for %0d core cycles after pwr_lane_req and pwr_lane_good fell", name, off_cycles);
+    wait_level({name, ": pwr_lane_good rises for the next step"}, GOOD, 1'b1);
+    clamp_watch = 1'b0;
+    if (clamp_samples - samples_before < MIN_CLAMP_SAMPLES) begin
+      fail($sformatf("%s: the clamps were sampled %0d times only", name, clamp_samples - samples_before));
+    end
+    $display("%s: clamps closed in all of %0d core-clock samples", name, clamp_samples - samples_before);
+
+    finish_step(1, target);
+    reg_expect(REG_ERROR, 32'h0, {name, ": no error bit"});
+    expected_falls++;
+    expected_rises += 2;
+    scenarios_run++;
   endtask
 
   // The sequence
@@ -695,6 +951,22 @@ module power_cycle_tb;
       fail($sformatf("lane corruption reported %0d times at rail falls and %0d at rail rises, %0d lanes each",
                      corrupted_lanes[0], corrupted_lanes[1], LANES));
     end
+
+    // Power-ups cut short, each with a step after it
+    expected_falls = rail_falls;
+    expected_rises = rail_rises;
+    for (int scenario = 1; scenario <= SCENARIOS; scenario++) power_up_scenario(scenario);
+    reg_expect(REG_STEP_COUNT, 32'(2 + SCENARIOS), "every step completed");
+    repeat (20) @(posedge core_clk);
+    if (scenarios_run != SCENARIOS || rail_falls != expected_falls || rail_rises != expected_rises) begin
+      fail($sformatf("%0d of %0d scenarios ran, and the rail fell %0d and rose %0d times, %0d and %0d expected",
+                     scenarios_run, SCENARIOS, rail_falls, rail_rises, expected_falls, expected_rises));
+    end
+    if (corrupted_lanes[0] != LANES * rail_falls || corrupted_lanes[1] != LANES * rail_rises) begin
+      fail($sformatf("lane corruption reported %0d times at rail falls and %0d at rail rises, %0d lanes each",
+                     corrupted_lanes[0], corrupted_lanes[1], LANES));
+    end
+
     if (res_unexpected != 0 || res_slot.size() != 0) fail("result packets missing or unexpected");
     $display("power-cycle-sim: %0d flops and %0d SRAM words a lane corrupted at each rail change", lane_flops,
              lane_words);
