@@ -515,14 +515,15 @@ reset-sim:
 	$(PYTHON) scripts/reset_sim.py $(SIM_PLATFORM) --out $(SIM_CHECKS)/reset
 	$(PYTHON) scripts/reset_sim.py $(SIM_PLATFORM) --out $(SIM_CHECKS)/reset --broken
 
-# Four-state power cycle on the final netlists, with power-ups cut short; the second run holds one clamp
-# open and must fail
+# Four-state power cycle on the final netlists, with power-ups cut short. Two broken copies must fail, one
+# with a clamp held open and one with a clamp that opens as soon as pwr_lane_good rises.
 POWER_CYCLE = $(PYTHON) scripts/power_cycle_sim.py --simulator "$(SIMULATE_PLAIN)" --platform $(PLATFORM_DIR) \
               --lane $(LANE_FINAL)/lmh_lane.v --top $(TOP_FINAL)/lmh_top.v --out $(SIM_CHECKS)/power_cycle
 
 power-cycle-sim:
 	$(POWER_CYCLE)
 	$(POWER_CYCLE) --broken open
+	$(POWER_CYCLE) --broken early
 
 SCAN_NETLISTS = --lane $(LANE_FINAL)/lmh_lane.v --top $(TOP_FINAL)/lmh_top.v
 

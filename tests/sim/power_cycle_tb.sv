@@ -893,10 +893,12 @@ module power_cycle_tb;
 
   string first_case = "tests/cases/basic/step0";
   string second_case = "tests/cases/one_row/step0";
+  bit scenarios_only = 1'b0;
 
   initial begin
     void'($value$plusargs("first=%s", first_case));
     void'($value$plusargs("second=%s", second_case));
+    scenarios_only = $test$plusargs("scenarios_only");
     load_case(0, first_case);
     load_case(1, second_case);
     if (case_hidden[1] != 256) begin
@@ -919,44 +921,47 @@ module power_cycle_tb;
     reg_expect(REG_PWR_OFF_MIN, 32'(PWR_OFF_MIN_CYCLES), "PWR_OFF_MIN");
     if (vdd_lane || pwr_lane_req !== 1'b0) fail("the lanes are not off after the resets");
 
-    // First step, which powers the lanes up
-    run_step(0);
-    reg_expect(REG_STATUS, POWER_ON, "lanes on and idle after the first step");
+    // The power cycle between two steps, left out for the broken copies that need the scenarios alone
+    if (!scenarios_only) begin
+      // First step, which powers the lanes up
+      run_step(0);
+      reg_expect(REG_STATUS, POWER_ON, "lanes on and idle after the first step");
 
-    // Power-down by command; the lanes stay off and corrupted for a while
-    reg_write(REG_CTRL, CMD_POWER_DOWN);
-    wait_status(ST_POWER, POWER_OFF, "lanes off after POWER_DOWN");
-    for (int i = 0; i < POLL_LIMIT && vdd_lane; i++) @(posedge core_clk);
-    if (vdd_lane) begin
-      fail("the rail never went off after POWER_DOWN");
-      conclude("power-down");
-    end
-    off_clocks = 0;
-    #(OFF_HOLD_NS);
-    if (vdd_lane || off_clocks < MIN_OFF_CLOCKS) begin
-      fail($sformatf("the lanes were off for %0d core clocks only", off_clocks));
-    end
-    $display("lanes unpowered for %0d core clocks before the second step", off_clocks);
+      // Power-down by command; the lanes stay off and corrupted for a while
+      reg_write(REG_CTRL, CMD_POWER_DOWN);
+      wait_status(ST_POWER, POWER_OFF, "lanes off after POWER_DOWN");
+      for (int i = 0; i < POLL_LIMIT && vdd_lane; i++) @(posedge core_clk);
+      if (vdd_lane) begin
+        fail("the rail never went off after POWER_DOWN");
+        conclude("power-down");
+      end
+      off_clocks = 0;
+      #(OFF_HOLD_NS);
+      if (vdd_lane || off_clocks < MIN_OFF_CLOCKS) begin
+        fail($sformatf("the lanes were off for %0d core clocks only", off_clocks));
+      end
+      $display("lanes unpowered for %0d core clocks before the second step", off_clocks);
 
-    // Second step at H = 256, which powers the lanes up again from unknown state
-    run_step(1);
-    reg_expect(REG_ERROR, 32'h0, "no error bit after both steps");
-    reg_expect(REG_STEP_COUNT, 32'd2, "two steps completed");
-    repeat (20) @(posedge core_clk);
+      // Second step at H = 256, which powers the lanes up again from unknown state
+      run_step(1);
+      reg_expect(REG_ERROR, 32'h0, "no error bit after both steps");
+      reg_expect(REG_STEP_COUNT, 32'd2, "two steps completed");
+      repeat (20) @(posedge core_clk);
 
-    if (rail_falls != 1 || rail_rises != 2) begin
-      fail($sformatf("the rail fell %0d and rose %0d times, one fall and two rises expected", rail_falls, rail_rises));
-    end
-    if (corrupted_lanes[0] != LANES * rail_falls || corrupted_lanes[1] != LANES * rail_rises) begin
-      fail($sformatf("lane corruption reported %0d times at rail falls and %0d at rail rises, %0d lanes each",
-                     corrupted_lanes[0], corrupted_lanes[1], LANES));
+      if (rail_falls != 1 || rail_rises != 2) begin
+        fail($sformatf("the rail fell %0d and rose %0d times, one fall and two rises expected", rail_falls, rail_rises));
+      end
+      if (corrupted_lanes[0] != LANES * rail_falls || corrupted_lanes[1] != LANES * rail_rises) begin
+        fail($sformatf("lane corruption reported %0d times at rail falls and %0d at rail rises, %0d lanes each",
+                       corrupted_lanes[0], corrupted_lanes[1], LANES));
+      end
     end
 
     // Power-ups cut short, each with a step after it
     expected_falls = rail_falls;
     expected_rises = rail_rises;
     for (int scenario = 1; scenario <= SCENARIOS; scenario++) power_up_scenario(scenario);
-    reg_expect(REG_STEP_COUNT, 32'(2 + SCENARIOS), "every step completed");
+    reg_expect(REG_STEP_COUNT, 32'(scenarios_only ? SCENARIOS : 2 + SCENARIOS), "every step completed");
     repeat (20) @(posedge core_clk);
     if (scenarios_run != SCENARIOS || rail_falls != expected_falls || rail_rises != expected_rises) begin
       fail($sformatf("%0d of %0d scenarios ran, and the rail fell %0d and rose %0d times, %0d and %0d expected",
