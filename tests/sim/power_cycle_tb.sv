@@ -153,6 +153,7 @@ module power_cycle_tb;
   int core_cycle = 0;
   bit clamp_watch = 1'b0;
   int clamp_samples = 0;
+  int clamp_open_samples = 0;
   string clamp_scenario = "";
 
   function automatic void fail(input string message);
@@ -168,7 +169,8 @@ module power_cycle_tb;
   task automatic conclude(input string why);
     $display("power-cycle-sim: %0d core cycles, %0d unknown-output samples reported, lanes off %0d times",
              core_cycle, unknown_reports, rail_falls);
-    $display("power-cycle-sim: clamps watched in %0d core-clock samples", clamp_samples);
+    $display("power-cycle-sim: clamps watched in %0d core-clock samples, %0d with a clamp open", clamp_samples,
+             clamp_open_samples);
     $display("power-cycle-sim: scan_out had an unknown bit in %0d core-clock samples, on the ports %b (%s)",
              scan_unknown_samples, scan_unknown_ports,
              "the lanes' are checked only while the clamps hold them");
@@ -219,6 +221,7 @@ module power_cycle_tb;
     string first;
     clamp_samples++;
     if (clamps.controls === '1 && clamps.gates === '0) return;
+    clamp_open_samples++;
     controls_open = 0;
     gates_open = 0;
     first = "";
@@ -757,6 +760,14 @@ module power_cycle_tb;
     endcase
   endfunction
 
+  task automatic wait_good_ready(input string what);
+    for (int waited = 0; waited < POLL_LIMIT && !good_ready; waited++) @(posedge core_clk);
+    if (!good_ready) begin
+      fail($sformatf("%s: the regulator did not reach power-good within %0d core cycles", what, POLL_LIMIT));
+      conclude(what);
+    end
+  endtask
+
   task automatic wait_level(input string what, input level_name which, input logic value);
     int waited;
     waited = 0;
@@ -773,6 +784,7 @@ module power_cycle_tb;
   task automatic power_up_scenario(input int scenario);
     string name;
     int samples_before;
+    int open_before;
     int edges_before;
     int edges;
     int releases_before;
@@ -798,6 +810,7 @@ module power_cycle_tb;
     $display("%s: POWER_UP at %0.3f ns", name, $realtime);
     clamp_scenario = name;
     samples_before = clamp_samples;
+    open_before = clamp_open_samples;
     edges_before = lane_clock_edges;
     lane_clock_mark = lane_clock_edges;
     releases_before = lane_reset_releases;
@@ -810,7 +823,7 @@ module power_cycle_tb;
 
     case (scenario)
       1: begin
-        wait (good_ready);
+        wait_good_ready(name);
         // A PWR_OFF_MIN write completes only once the CTRL write before it has crossed to the core
         reg_write(REG_CTRL, CMD_POWER_DOWN);
         reg_write(REG_PWR_OFF_MIN, 32'(PWR_OFF_MIN_CYCLES));
@@ -822,7 +835,7 @@ module power_cycle_tb;
         good_held = 1'b0;
       end
       2: begin
-        wait (good_ready);
+        wait_good_ready(name);
         good_held = 1'b0;
         reg_write(REG_CTRL, CMD_POWER_DOWN);
       end
@@ -880,7 +893,8 @@ module power_cycle_tb;
     if (clamp_samples - samples_before < MIN_CLAMP_SAMPLES) begin
       fail($sformatf("%s: the clamps were sampled %0d times only", name, clamp_samples - samples_before));
     end
-    $display("%s: clamps closed in all of %0d core-clock samples", name, clamp_samples - samples_before);
+    $display("%s: %0d core-clock samples of the clamps, %0d with a clamp open", name, clamp_samples - samples_before,
+             clamp_open_samples - open_before);
 
     finish_step(1, target);
     reg_expect(REG_ERROR, 32'h0, {name, ": no error bit"});
