@@ -23,7 +23,10 @@ signoff` failed in that run: flat timing of the top with its eight lanes, on the
 and the IR maps (`make ir-maps`), whose check that the drop reports come from one run stops on
 `VDD_LANE`: the solver prints 8.28e-03 V, its voltage report's worst lane pin reads 8.286 mV.
 The lane's timing model check, which failed in release 1.0, passes since lane route 5
-(`runs/lane-route-5.rst`). The RTL is frozen at commit `677258f`.
+(`runs/lane-route-5.rst`). Since the release the power-cycle simulation also cuts power-ups short. On
+release 1.1's netlists every clamp stays closed, but the check fails on one point: after a POWER_DOWN
+that came before `pwr_lane_good` rose, the lanes' clock still runs for 5 cycles (`runs/sim-checks-2.rst`).
+The RTL is frozen at commit `677258f`.
 The lane width `LANE_WEIGHTS` is 4 (`runs/lane-width.rst`). Figures below come from the runs named in
 `runs/README.rst`, each with its commit. `signoff/pending` is empty: no sign-off check misses.
 
@@ -135,7 +138,7 @@ project, each seen to fail on a bad input:
 | No top control output unknown after reset, in four states | `make reset-sim` |
 | Scan shift through every chain of the final netlists, `pwr_lane_req` held high, clamps closed on unpowered lanes | `make scan-sim` |
 | Flat timing of the top with its eight lanes, every mode at SS and FF | `make flat-timing`, `make test-flat-timing` |
-| Four-state power cycle on the final netlists: lanes corrupted while off, no top output unknown, the next step at H = 256 matching the model | `make power-cycle-sim` |
+| Four-state power cycle on the final netlists: lanes corrupted while off, no top output unknown, the next step at H = 256 matching the model, and three power-ups cut short (POWER_DOWN before and after `pwr_lane_good` rises, `pwr_lane_good` lost) with every clamp closed in every cycle and the full off time before the next step (`runs/sim-checks-2.rst`) | `make power-cycle-sim` |
 | Channels between lanes, the top's SLVT share, and the clamp structure (one clamp gate on every lane output that reaches the top, driven by the clamp enable, in the top's rows, with no top cell before it or on a net from lane to lane) | `make top-check` |
 | The UPF against the top's netlist | `make upf-check` |
 | IR maps of `VDD`, `VDD_LANE` and `VSS` from the sign-off runs' reports, the lanes' own drop added inside them (runs/ir_lmh_top_*.png) | `make ir-maps` |
