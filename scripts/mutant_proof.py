@@ -4,6 +4,7 @@ that the two part (make mutant-proofs). The mutants, their settings and lemmas a
 scripts/mutant_proofs.json."""
 import argparse
 import fnmatch
+import hashlib
 import json
 import os
 import re
@@ -196,6 +197,76 @@ def mutated_cone(module, edit, differ):
         cone = grown
 
 
+def next_value_logic(module, top_ports):
+    """For each register, a structural digest of its next-value logic and the registers that logic reads.
+    Equal digests in the two designs mean the same function of the same registers and top-level inputs."""
+    ports, cells = module["ports"], module["cells"]
+    source = {}
+    for key, port in ports.items():
+        if port["direction"] == "input":
+            for index, bit in enumerate(port["bits"]):
+                source[bit] = ("q", key[:-2], index) if key.endswith(".q") else ("in", key, index)
+    driver = {}
+    for name, cell in cells.items():
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"].get(pin) == "output":
+                for index, bit in enumerate(bits):
+                    driver[bit] = (name, pin, index)
+    digest, reads = {}, {}
+
+    def visit(start):
+        stack = [start]
+        while stack:
+            bit = stack[-1]
+            if bit in digest:
+                stack.pop()
+                continue
+            if not isinstance(bit, int):
+                digest[bit], reads[bit] = hashlib.sha1(repr(("const", bit)).encode()).hexdigest(), (frozenset(), False)
+                stack.pop()
+                continue
+            if bit in source:
+                kind, name, index = source[bit]
+                outside = kind == "in" and name not in top_ports
+                digest[bit] = hashlib.sha1(repr(source[bit]).encode()).hexdigest()
+                reads[bit] = (frozenset([name]) if kind == "q" else frozenset(), outside)
+                stack.pop()
+                continue
+            if bit not in driver:
+                digest[bit], reads[bit] = hashlib.sha1(repr(("undriven", bit)).encode()).hexdigest(), (frozenset(), True)
+                stack.pop()
+                continue
+            name, pin, index = driver[bit]
+            cell = cells[name]
+            inputs = [(key, bits) for key, bits in sorted(cell["connections"].items())
+                      if cell["port_directions"].get(key) != "output"]
+            waiting = [other for _, bits in inputs for other in bits if other not in digest]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            text = repr((cell["type"], sorted(cell["parameters"].items()), pin, index,
+                         [(key, [digest[other] for other in bits]) for key, bits in inputs]))
+            digest[bit] = hashlib.sha1(text.encode()).hexdigest()
+            registers, outside = frozenset(), False
+            for _, bits in inputs:
+                for other in bits:
+                    registers |= reads[other][0]
+                    outside = outside or reads[other][1]
+            reads[bit] = (registers, outside)
+            stack.pop()
+
+    result = {}
+    for key, port in ports.items():
+        if port["direction"] == "output" and key.endswith(".d"):
+            registers, outside = frozenset(), False
+            for bit in port["bits"]:
+                visit(bit)
+                registers |= reads[bit][0]
+                outside = outside or reads[bit][1]
+            result[key[:-2]] = ("".join(digest[bit] for bit in port["bits"]), registers, outside)
+    return result
+
+
 def expand(expression, defines):
     """{def:name} stands for a shared part of several expressions"""
     for _ in range(10):
@@ -229,7 +300,7 @@ def expression_text(expression, state, differ, inputs, outputs, monitors, reset)
     return re.sub(r"\{(gate:|in:|out:|mon:)?([^{}]+)\}", replace, expression)
 
 
-def write_miter(folder, mutant, defines, gold_ports, gate_ports, gate_module, top_ports, reset, reset_cycles):
+def write_miter(folder, mutant, defines, gold_ports, gate_ports, gold_module, gate_module, top_ports, reset, reset_cycles):
     """Miter of the two cut designs. Both start from one power-up state with the reset pin held low.
     A register of the mutant outside "differ" reads the original's, and the miter asserts that both
     designs give it the same next value, so the proof shows the two agree in every register but those
@@ -284,17 +355,32 @@ def write_miter(folder, mutant, defines, gold_ports, gate_ports, gate_module, to
             continue
         lines += [f"  reg [{width - 1}:0] {r} = 0;", f"  always @(posedge clk) {r} <= {d};",
                   f"  wire [{width - 1}:0] {q} = first ? {power_up} : {r};"]
+
+    # Where a register's next-value logic is the same in both designs and every register it reads agrees,
+    # the mutant's next value is the original's. The miter says so, which spares the solver from proving
+    # two copies of the same logic equal (a multiplier, for one, is hard for it).
+    gold_logic, gate_logic = next_value_logic(gold_module, top_ports), next_value_logic(gate_module, top_ports)
+    agree = {}
+    for name in gate_state:
+        if name in unpaired or name in free or name not in gold_logic or name not in gate_logic:
+            continue
+        (gold_digest, _, _), (gate_digest, reads, outside) = gold_logic[name], gate_logic[name]
+        if gold_digest == gate_digest and not outside:
+            agree[name] = " && ".join(f"{escape('gate_q_' + other)} == {escape('gold_q_' + other)}"
+                                      for other in sorted(reads) if other in differ)
     for name, width in gate_state.items():
         q, d, r = (escape(f"gate_{kind}_{name}") for kind in ("q", "d", "r"))
         lines.append(f"  wire [{width - 1}:0] {d};")
+        same = agree.get(name)
         if name in differ or name in unpaired:
             start = escape(f"gate_q_{name}_power_up" if name in unpaired else f"gold_q_{name}")
-            lines += [f"  reg [{width - 1}:0] {r} = 0;", f"  always @(posedge clk) {r} <= {d};",
+            value = f"({same}) ? {escape('gold_d_' + name)} : {d}" if same else d
+            lines += [f"  reg [{width - 1}:0] {r} = 0;", f"  always @(posedge clk) {r} <= {value};",
                       f"  wire [{width - 1}:0] {q} = first ? {start} : {r};"]
         else:
             lines.append(f"  wire [{width - 1}:0] {q} = {escape('gold_q_' + name)};")
             if name not in free:
-                lines.append(f"  always @* assert({d} == {escape('gold_d_' + name)});")
+                lines.append(f"  always @* assert({'(' + same + ') || ' if same else ''}{d} == {escape('gold_d_' + name)});")
 
     # Outputs
     for side in ("gold", "gate"):
@@ -361,7 +447,7 @@ def write_miter(folder, mutant, defines, gold_ports, gate_ports, gate_module, to
         lines.append(f"  {side} u_{side} (\n    " + ",\n    ".join(connections) + "\n  );")
     lines.append("endmodule")
     (folder / "miter.sv").write_text("\n".join(lines) + "\n")
-    return differ, unpaired, free, lost, sum(gold_state.values())
+    return differ, unpaired, free, lost, sum(gold_state.values()), len([name for name in agree if agree[name]])
 
 
 def write_sby(folder, mutant):
@@ -455,10 +541,13 @@ def settle(name, spec, out, timeout):
             shutil.copyfile(folder / side / (side + suffix), folder / (side + suffix))
     top_ports = set(json.loads((folder / "gold" / "gold.before.json").read_text())["modules"][design["top"]]["ports"])
     gate_module = json.loads((folder / "gate.json").read_text())["modules"]["gate"]
-    differ, unpaired, free, lost, bits = write_miter(folder, mutant, spec.get("defines", {}), ports["gold"],
-                                                     ports["gate"], gate_module, top_ports, reset, spec["reset_cycles"])
+    gold_module = json.loads((folder / "gold.json").read_text())["modules"]["gold"]
+    differ, unpaired, free, lost, bits, shared = write_miter(folder, mutant, spec.get("defines", {}), ports["gold"],
+                                                             ports["gate"], gold_module, gate_module, top_ports,
+                                                             reset, spec["reset_cycles"])
     print(f"{name}: {bits} state bits; registers that may differ: {', '.join(differ) or 'none'}"
           + (f"; left free: {len(free)}" if free else "")
+          + (f"; next values taken from the original where their inputs agree: {shared}" if shared else "")
           + (f"; new in the mutant: {', '.join(unpaired)}" if unpaired else "")
           + (f"; gone from the mutant: {', '.join(lost)}" if lost else ""))
     write_sby(folder, mutant)
