@@ -423,6 +423,10 @@ def write_miter(folder, mutant, defines, gold_ports, gate_ports, gold_module, ga
     for rule in mutant.get("assume", []):
         lines.append(f"  always @* assume({text(rule)});")
 
+    # Input sequences that the rules must still allow, so that they are seen not to exclude normal use
+    for index, goal in enumerate(mutant.get("reach", [])):
+        lines.append(f"  always @* if (!in_reset) cover({text(goal)}); // reach {index}")
+
     # Both designs
     for side in ("gold", "gate"):
         state = gold_state if side == "gold" else gate_state
@@ -451,20 +455,25 @@ def write_miter(folder, mutant, defines, gold_ports, gate_ports, gold_module, ga
 
 
 def write_sby(folder, mutant):
-    """Base case by bounded model checking on the AIG, the inductive step by SMT"""
+    """Base case by bounded model checking on the AIG, the inductive step by SMT, and the sequences that the
+    input rules must allow by a cover run"""
     depth = mutant.get("depth", 20)
     text = f"""[tasks]
 base
 step
+reach
 
 [options]
 base: mode bmc
 step: mode prove
-depth {depth}
+reach: mode cover
+~reach: depth {depth}
+reach: depth {mutant.get("reach_depth", 64)}
 
 [engines]
 base: abc bmc3
 step: smtbmc --induction yices
+reach: smtbmc yices
 
 [script]
 read_verilog -sv -formal miter.sv
@@ -570,6 +579,17 @@ def settle(name, spec, out, timeout):
     if "Status returned by engine for induction: pass" in step_log:
         print(f"{name}: proved equivalent by k-induction of depth {depth} "
               f"(base case {base_seconds:.0f} s, step {step_seconds:.0f} s)")
+        goals = mutant.get("reach", [])
+        if not goals:
+            return "equivalent"
+        reach, reach_seconds, reach_log = run_sby(folder, "reach", timeout)
+        steps = re.findall(r"reached cover statement .* step (\d+)", reach_log)
+        if reach != "PASS" or len(steps) != len(goals):
+            print(f"{name}: not decided, the input rules allow {len(steps)} of the {len(goals)} sequences that they "
+                  f"must allow ({reach.lower()}, {reach_seconds:.0f} s); see {folder}/reach.log")
+            return "undecided"
+        print(f"{name}: the input rules allow {'the sequence' if len(goals) == 1 else f'all {len(goals)} sequences'} "
+              f"under reach, reached in cycle {', '.join(steps)} ({reach_seconds:.0f} s)")
         return "equivalent"
     print(f"{name}: not proved, the inductive step breaks {what_failed(folder, step_log)[1]} after {step_seconds:.0f} s, "
           f"which decides nothing; see {folder}/step.log")
