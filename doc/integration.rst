@@ -769,8 +769,9 @@ not signed off, because these items are open:
    * - Hand-off views
      - the top's LEF and the parasitics have no check of their own
    * - Mutants
-     - lane 102 and top 109 survive; they change an output only after
-       inputs that the interface rules out
+     - lane 102 and top 109 survive the testbenches. Both are proved
+       equivalent under the interface's frame and start rules, and
+       change an output only after inputs that those rules exclude
 
 The README and ``signoff/pending`` carry the same list as the runs move on;
 ``signoff/pending`` is empty, since no sign-off check misses.

@@ -75,10 +75,10 @@ Signed off, by the sign-off command in the release run on `abada84` (`runs/relea
   row's ends cannot be clocked earlier.
 * The top's routed cell count is 2,419 over the plan (34,419 against 32,000): the corner budgets
   that top sign-off's hold needed added 1,973 hold cells on route 9b (`runs/top-route-9.rst`).
-* Mutants that the testbenches do not catch: lane 95 is proved equivalent from reset and lane 14
-  under the interface's step order (`make mutant-proofs`, `runs/mutant-proofs.rst`); lane 102 and top
-  109 change an output only after inputs that the interface rules out, for which the specification
-  defines no result, so no test written from it can catch them.
+* Mutants that the testbenches do not catch: lane 95 is proved equivalent from reset, lane 14 under
+  the interface's step order, and lane 102 and top 109 under its frame and start rules (`make
+  mutant-proofs`, `runs/mutant-proofs.rst`). Lane 102 and top 109 change an output only after inputs
+  that those rules exclude, for which the specification defines no result.
 * `make ir-maps` fails on release 1.1's reports: its check that the solver's printed worst drop rounds
   to the worst of its voltage report misses on `VDD_LANE` by 0.6 of a unit in the last printed digit
   (8.28e-03 V against 8.286 mV). The committed maps were drawn by a copy of the script that allowed one
@@ -142,5 +142,5 @@ project, each seen to fail on a bad input:
 | Static drop of `VDD_LANE` and `VSS` on the top's floorplan grid, fed at the bumps, with and without the lane pins' resistance | `make top-ir-split` |
 | The lane's Liberty against the routed lane's own timing at each corner, every arc within 3 ps | `make lane-model-check` |
 | Cells that layout adds at each stage, by kind | `make top-cell-growth`, `make lane-cell-growth` |
-| Surviving mutants of the lane proved equivalent to the RTL by k-induction (lane 95 from reset, lane 14 under the interface's step order), and caught mutants that the same settings must show different | `make mutant-proofs` |
+| Surviving mutants of the lane proved equivalent to the RTL by k-induction (lane 95 from reset, lane 14, lane 102 and top 109 under the interface's rules), and control mutants that the same settings must show different | `make mutant-proofs` |
 | Reference model against float64 | `python3 -m unittest discover -s model/tests -t model` |
