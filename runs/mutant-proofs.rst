@@ -191,12 +191,13 @@ Controls
 --------
 
 Each control is a mutant run with the settings, rules and lemmas of the proof named beside it, and
-it must be shown different. Lane 101 and 100 are caught by the testbench. The two new ones were
-written for their proofs and break the merge of every frame in which the changed register is used.
-Each changes a register that its proof lets differ (``max_result`` for lane 102, ``own_head`` for top
-109), so the lemmas on those registers are seen not to hide a difference. All four break an
-assertion in cycle 0 or 1, from a power-up state in which the two designs compute different next
-values.
+it must be shown different. All four are caught by the lane testbench. We ran the two new ones with
+the simulator on the merge test, which passes on the RTL: lse-max-swapped fails it with 36 errors,
+the first in frame word 0 of ``lane_basic``, and merge-own-repeat with 75, the first in frame word 4
+of the same case. Each changes a register that its proof lets differ (``max_result`` for lane 102,
+``own_head`` for top 109), so the lemmas on those registers are seen not to hide a difference. All
+four break an assertion in cycle 0 or 1, from a power-up state in which the two designs compute
+different next values.
 
 We also ran each new setting once without its rules and lemmas, with the base case to a depth that
 reaches past a frame (one-off runs, not in the target). Lane 102 without the start rule is shown
@@ -261,12 +262,11 @@ Not checked
 The controls diverge at power-up in a register, before the reset, so they show that the miter's
 assertions are live but not that an output differs. Lane 102 without its start rule does show the
 known difference after reset, but the miter of top 109 was not seen to show the cut frame's
-difference, which needs a filled list. The two new controls were not run on the testbench. The cover
-runs show one sequence for each set of rules, not every sequence that the top makes. Top 109 is
-proved on the lane with the frames that the interface requires, and that the top's loader keeps them
-is taken from the interface, not proved on the top's RTL. Undefined values of the RTL, such as an
-array read out of range, are read as 0 in both designs. The chain that shows lane 14 without the
-interface's order was not simulated.
+difference, which needs a filled list. The cover runs show one sequence for each set of rules, not
+every sequence that the top makes. Top 109 is proved on the lane with the frames that the interface
+requires, and that the top's loader keeps them is taken from the interface, not proved on the top's
+RTL. Undefined values of the RTL, such as an array read out of range, are read as 0 in both designs.
+The chain that shows lane 14 without the interface's order was not simulated.
 
 The team's equivalence checker was tried first, in its sequential mode, on lane 95 against the RTL.
 It stopped after 846 s of its 900 s budget with no answer, having found no relation between the two
