@@ -8,7 +8,7 @@ interface places on the lane's inputs. Without those rules lane 102 and top 109 
 but only after inputs for which the specification gives no expected result, so no test written from
 it can catch them. The scenarios are for the testbench writers and are not repeated here.
 
-The proofs run on the working tree of ``5fca345`` with ``make mutant-proofs``, which calls
+The proofs run on the working tree of ``bc2581a`` with ``make mutant-proofs``, which calls
 ``scripts/mutant_proof.py`` with the mutants of ``scripts/mutant_proofs.json``.
 
 How the proof works
@@ -51,33 +51,33 @@ Mutant            Change                                      Verdict           
 ================  ==========================================  ===============================  =============
 lane 14           first operand's exponent bit 29 read as 0   equivalent, interface order      9 + 5
                   in the multiply-add's zero test
-lane 95           head 3's accumulator written by every head  equivalent from reset            12 + 38
-lane 102          log-sum-exp issue enable stuck at 1         equivalent, interface frames     13 + 8 + 12
+lane 95           head 3's accumulator written by every head  equivalent from reset            11 + 32
+lane 102          log-sum-exp issue enable stuck at 1         equivalent, interface frames     12 + 9 + 12
                                                               and starts
-top 109           merge own-list fill enable stuck at 1       equivalent, interface frames     9 + 13 + 11
-lane 101          head 2's accumulator never written          different (control of lane 95)   9
+top 109           merge own-list fill enable stuck at 1       equivalent, interface frames     13 + 17 + 13
+lane 101          head 2's accumulator never written          different (control of lane 95)   8
 lane 100          merge maximum word never taken              different (control of lane 14)   9
-lse-max-swapped   merge maximum word takes the smaller one    different (control of lane 102)  12
-merge-own-repeat  own-list head reloaded with the rank sent   different (control of top 109)   10
+lse-max-swapped   merge maximum word takes the smaller one    different (control of lane 102)  14
+merge-own-repeat  own-list head reloaded with the rank sent   different (control of top 109)   14
 ================  ==========================================  ===============================  =============
 
-Times are the base case, the inductive step and the cover run. The whole target took 4 min 4 s on
+Times are the base case, the inductive step and the cover run. The whole target took 4 min 18 s on
 one thread, with the two Yosys reads of each mutant::
 
   lane-14: proved equivalent by k-induction of depth 12 (base case 9 s, step 5 s)
-  lane-95: proved equivalent by k-induction of depth 12 (base case 12 s, step 38 s)
+  lane-95: proved equivalent by k-induction of depth 12 (base case 11 s, step 32 s)
   lane-101: different, from power-up the mutant's next value of u_dot.u_accumulator.total[2] differs
-  from the original's in cycle 0 (9 s)
+  from the original's in cycle 0 (8 s)
   lane-100: different, from power-up the mutant's next value of u_lse.operand_greater differs from
   the original's in cycle 0 (9 s)
-  lane-102: proved equivalent by k-induction of depth 12 (base case 13 s, step 8 s)
+  lane-102: proved equivalent by k-induction of depth 12 (base case 12 s, step 9 s)
   lane-102: the input rules allow the sequence under reach, reached in cycle 56 (12 s)
-  top-109: proved equivalent by k-induction of depth 12 (base case 9 s, step 13 s)
-  top-109: the input rules allow the sequence under reach, reached in cycle 56 (11 s)
+  top-109: proved equivalent by k-induction of depth 12 (base case 13 s, step 17 s)
+  top-109: the input rules allow the sequence under reach, reached in cycle 56 (13 s)
   lse-max-swapped: different, from power-up the mutant's next value of mg_out_data differs from the
-  original's in cycle 1 (12 s)
+  original's in cycle 1 (14 s)
   merge-own-repeat: different, from power-up the mutant's next value of mg_out_data differs from the
-  original's in cycle 1 (10 s)
+  original's in cycle 1 (14 s)
   mutant-proof: 8 mutants, every verdict as expected
 
 Input rules
