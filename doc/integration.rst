@@ -743,10 +743,11 @@ it reads the lane's own netlist and parasitics.
 Open items
 ----------
 
-Release 1.1 is commit ``abada84``, built and judged by one
-``make signoff`` from a clean checkout (release record in ``runs/``). Both
-levels give SIGNOFF PASS in that run: the lane (lane sign-off 11) and the
-top with its eight lanes (top sign-off 6: DRC, LVS, clocks, electrical,
+Release 1.2 is commit ``1c2908e``, built and judged by one
+``make signoff`` from a clean checkout (release record in ``runs/``). Its
+layout is that of release 1.1. Both
+levels give SIGNOFF PASS in that run: the lane (lane sign-off 12) and the
+top with its eight lanes (top sign-off 7: DRC, LVS, clocks, electrical,
 slack, IR and every other check; static drop 0.81%, 1.18% and 1.05% of ``VDD``, ``VDD_LANE`` and ``VSS`` against 1.8%). The engine is
 not signed off, because these items are open:
 
@@ -763,6 +764,13 @@ not signed off, because these items are open:
        the top's, and the lanes at the row's ends cannot be clocked
        earlier. The chip should count the top's port budgets from the
        top's own registers, as sign-off does
+   * - Power-up stopped by POWER_DOWN
+     - with the request still waiting for ``pwr_lane_good``, the lanes'
+       clock runs 5 cycles once power-good rises, before the request
+       falls. The lanes' reset stays asserted and every clamp closed,
+       so no lane output reaches the top. The interface says such a
+       power-up stops where it stands, and the power-cycle simulation
+       fails on it
    * - The top's cell count
      - 34,419 routed, 2,419 over the plan of 32,000, most of the
        excess in hold cells

@@ -81,6 +81,10 @@ top route 9c, ECO        ECO (flow)      +16.4     0          +12.0     0       
 top route 9c, ECO        slack run       +29.9     0          +4.5      0         not run  155,639     `Top route record 9`_
 lane sign-off 11         SIGNOFF PASS    +24.4     0          +8.7      0         0        18,848 die  `Release record 1.1`_
 top sign-off 6           SIGNOFF PASS    +29.9     0          +4.5      0         0        155,639     `Release record 1.1`_
+lane sign-off 12         SIGNOFF PASS    +24.4     0          +8.7      0         0        18,848 die  `Release record 1.2`_
+top sign-off 7           SIGNOFF PASS    +29.9     0          +4.5      0         0        155,639     `Release record 1.2`_
+top fix trial, tree      clock tree      -152.1    -15,995    +9.5      n/a       n/a      n/a         `Sequencer fix trial`_
+top fix trial, GRT       global route    -70.7     -4,427     -20.4     n/a       n/a      155,458     `Sequencer fix trial`_
 =======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
 
 Clock-tree and global-route rows at the top give the flow's own timing on estimated parasitics, with
@@ -123,9 +127,14 @@ detailed routing.
 Lane sign-off 11, top sign-off 6 and route 9c's build by ``make signoff`` ran on a clean checkout of
 ``abada84``, the release run of release 1.1 (``release-1.1.rst``), with ``--record``.
 
+Lane sign-off 12 and top sign-off 7 are the release run of release 1.2 on a clean checkout of
+``1c2908e`` (``release-1.2.rst``), with ``--record``; its layout equals that of release 1.1. The sequencer
+fix trial is the top's layout built from branch ``power-down-at-good`` (``5ff3b22``), stopped at the
+flow's global-route gate (``sequencer-fix-trial.rst``).
+
 The IR maps ``ir_lmh_top_VDD.png``, ``ir_lmh_top_VDD_LANE.png``, ``ir_lmh_top_VSS.png``,
-``ir_lmh_lane_VDD.png`` and ``ir_lmh_lane_VSS.png`` were drawn by ``scripts/ir_map.py`` as it stood at ``ab155f8`` (reverted by ``6e8a954``) on the reports of the release run of release 1.1, from top sign-off 6 and lane
-sign-off 11 (``abada84``); those named ``_route8`` by ``make ir-maps`` in the release run of release
+``ir_lmh_lane_VDD.png`` and ``ir_lmh_lane_VSS.png`` were drawn by ``make ir-maps`` in the release run of release 1.2, from top sign-off 7 and lane
+sign-off 12 (``1c2908e``); those named ``_route8`` by ``make ir-maps`` in the release run of release
 1.0, from top sign-off 4 and lane sign-off 8 (``cd584ec``); those named ``_route7h`` by ``scripts/ir_map.py``
 from the IR run of top route 7h (``42035f6``) and lane sign-off 7 (``677258f``), and those named
 ``_route5`` from top sign-off 3 (``20a5db4``).
@@ -152,3 +161,5 @@ count as macros.
 .. _Top route record 9: top-route-9.rst
 .. _Release run of 6fa63bf: release-run-6fa63bf.rst
 .. _Release record 1.1: release-1.1.rst
+.. _Release record 1.2: release-1.2.rst
+.. _Sequencer fix trial: sequencer-fix-trial.rst
