@@ -48,3 +48,13 @@ worst path had been another one, from the weight spine's ``clamp_stage[0]`` thro
 into ``final_stage[0]``, with 900 ps of wire and buffers (-152.1 ps). Both come from the new placement
 and tree, not from the sequencer's logic, which is not on either path. It was not worked on further in this run, and
 the fix is not released: ``make power-cycle-sim`` fails on the released layout until it is.
+
+Next steps
+----------
+
+Two ways are open. The change can go in as an ECO on the released database, as a patch of the
+sequencer's next-state gates with its own sign-off configuration and a frozen table, which keeps the
+placement and the tree that sign-off has passed. Or the new layout is closed on its own: the clamp
+path above shows that the weight spine's per-lane clamp and final stages and each lane's clamp
+inverter are left to the placer, so they can land hundreds of microns from the lane they serve, and
+the result unit's registers need their clock checked against the mean as the loader's is.
