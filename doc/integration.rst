@@ -782,4 +782,5 @@ not signed off, because these items are open:
        change an output only after inputs that those rules exclude
 
 The README and ``signoff/pending`` carry the same list as the runs move on;
-``signoff/pending`` is empty, since no sign-off check misses.
+``signoff/pending`` holds the project's two misses, flat timing and the
+power-cycle simulation, since no check of the sign-off command misses.

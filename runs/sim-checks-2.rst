@@ -41,9 +41,13 @@ Scenario    How it is made                                               What el
             rail leaves 12 ns later.
 ==========  ===========================================================  ===================================
 
-The handshake check had asked that ``pwr_lane_good`` be high when the request falls. After a loss it is
-already low, so the check now asks that it has risen since the request rose. The off time is counted
-from the later of the two falls, which is the request's after a loss.
+The handshake check asks that ``pwr_lane_good`` be high when the request falls. After a loss of the
+rail it is already low, so for that one fall the check asks instead that it has risen since the request
+rose, and only where the testbench's regulator itself lost the rail. The off time is counted from the
+later of the two falls, which is the request's after a loss, as the interface counts it (Power at the
+ports). A scratch copy of the testbench that never notes the loss fails this check
+in scenario 3 (``pwr_lane_req fell after pwr_lane_good fell, with the rail not lost``), and the
+testbench as committed gives on release 1.2's netlists the one miss of scenario 1 below and nothing else.
 
 Results
 -------

@@ -334,6 +334,7 @@ module power_cycle_tb;
   bit good_held = 1'b0;
   bit good_ready = 1'b0;
   bit lose_good = 1'b0;
+  bit rail_lost = 1'b0;
 
   task automatic regulator_wait(input real limit_ns, input bit request);
     for (real waited = 0.0; waited < limit_ns && (pwr_lane_req === 1'b1) == request; waited += 0.1) #0.1;
@@ -356,6 +357,7 @@ module power_cycle_tb;
         wait (pwr_lane_req !== 1'b1 || lose_good);
       end
       if (!lose_good) #(GOOD_FALL_NS);
+      if (lose_good) rail_lost = 1'b1;
       pwr_lane_good = 1'b0;
       $display("pwr_lane_good low at %0.3f ns%s", $realtime, lose_good ? ", rail lost" : "");
       #(RAIL_FALL_NS);
@@ -369,8 +371,9 @@ module power_cycle_tb;
   end
 
   // The engine's side of the handshake: the request rises only with power-good low and the lanes off for
-  // the minimum off time, and falls only after power-good has risen. The off time counts from the later
-  // of the two falls, which is the request's when the rail was lost.
+  // the minimum off time, and falls with power-good still high, or after power-good has risen once the
+  // regulator has lost the rail. The off time counts from the later of the two falls, which is the
+  // request's when the rail was lost.
   int good_fell_cycle = -1000000;
   int request_fell_cycle = -1000000;
   real request_fell_ns = 0.0;
@@ -390,6 +393,7 @@ module power_cycle_tb;
     if (armed && pwr_lane_req === 1'b1 && !request_seen) begin
       request_seen = 1'b1;
       good_answered = 1'b0;
+      rail_lost = 1'b0;
       off_cycles = core_cycle - off_since();
       if (pwr_lane_good !== 1'b0) fail("pwr_lane_req rose while pwr_lane_good was high");
       if (off_cycles < PWR_OFF_MIN_CYCLES) begin
@@ -401,6 +405,7 @@ module power_cycle_tb;
       request_fell_cycle = core_cycle;
       request_fell_ns = $realtime;
       if (!good_answered) fail("pwr_lane_req fell before pwr_lane_good rose");
+      else if (!rail_lost && pwr_lane_good !== 1'b1) fail("pwr_lane_req fell after pwr_lane_good fell, with the rail not lost");
     end
   end
 

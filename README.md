@@ -7,7 +7,7 @@ returns for each head the eight best tokens with their log-probabilities and the
 An always-on top (`lmh_top`) drives eight copies of one hardened lane partition (`lmh_lane`) on an
 externally switched rail.
 
-![The routed top, route 9c of release 1.1: eight lanes in a row and the band of the top's own rows above them](runs/lmh_top_route9c.png)
+![The routed top, route 9c of releases 1.1 and 1.2: eight lanes in a row and the band of the top's own rows above them](runs/lmh_top_route9c.png)
 
 **Release 1.2** is commit `1c2908e`, built and judged by one `make signoff` from a clean checkout in
 1 h 58 min (`runs/release-1.2.rst`). Its layout is that of release 1.1 (`abada84`,
@@ -27,7 +27,8 @@ cycles, so `make power-cycle-sim` fails on the current main. The sequencer's fix
 `power-down-at-good`, and its top layout has not closed yet (`runs/sequencer-fix-trial.rst`). The RTL
 of the release is frozen at commit `677258f`.
 The lane width `LANE_WEIGHTS` is 4 (`runs/lane-width.rst`). Figures below come from the runs named in
-`runs/README.rst`, each with its commit. `signoff/pending` is empty: no sign-off check misses.
+`runs/README.rst`, each with its commit. `signoff/pending` lists the two project checks that miss, flat
+timing and the power-cycle simulation, with their figures; no check of the sign-off command misses.
 
 ## Targets and results
 
