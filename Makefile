@@ -18,7 +18,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 .PHONY: all test test-scripts signoff-design lane-synth lane-floorplan lane-place lane-check lane-equiv \
         lane-early lane-image lane-views lane-congestion lane-cts lane-grt lane-route lane-final lane-gds lane-final-check \
-        lane-columns lane-ir-estimate test-clock-check lane-signoff top-synth top-floorplan top-place top-early top-image \
+        lane-columns lane-ir-estimate test-clock-check lane-signoff top-synth top-base top-floorplan top-place top-early top-image \
         top-check upf-check ir-maps top-ir-split top-image-routed top-congestion top-bumps top-cts top-grt top-route top-final top-gds top-signoff \
         lane-spef top-spef top-lef lane-model-check handoff signoff clean-lane clean-top FORCE
 all: lane-place top-place
@@ -262,13 +262,35 @@ $(TOP)/outline.mk: $(LANE_VIEWS)/lmh_lane.lef flow/top/outline.tcl
 	  || { tail -5 $(TOP)/outline.log; rm -f $@; exit 1; }
 	@grep Outline: $(TOP)/outline.log
 
+# Base of the layout (flow/top/base/README.rst): the top synthesized with the power sequencer of release
+# 1.2, whose layout the final stage's ECO then changes to the current RTL (flow/top/eco_function.tcl).
+# Sign-off proves the result against the synthesis above and against the RTL.
+TOP_BASE = $(TOP)/base
+TOP_BASE_RTL = flow/top/base/lmh_power_seq.sv
+TOP_BASE_NETLIST = $(TOP_BASE)/lmh_top.v
+
+$(TOP_BASE)/files.f: $(TOP)/synth/files.f FORCE
+	@mkdir -p $(@D)
+	sed 's|^rtl/lmh_power_seq.sv$$|$(TOP_BASE_RTL)|' $< > $@.new
+	@grep -qx '$(TOP_BASE_RTL)' $@.new || { echo "top base: no rtl/lmh_power_seq.sv in $<"; rm $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/stamps/base: $(TOP_BASE)/files.f FORCE
+	$(PYTHON) scripts/stamp.py $@ $$(cat $(TOP_BASE)/files.f) $(TOP_SDC) tools/synth.tcl -- margin=$(TOP_SYNTH_MARGIN_PS)
+
+$(TOP_BASE_NETLIST): $(TOP)/stamps/base $(LANE_VIEWS)/lmh_lane_SS.lib
+	SYNTH_MARGIN_PS=$(TOP_SYNTH_MARGIN_PS) $(SYNTHESIZE) lmh_top $(TOP_BASE)/files.f $(TOP_SDC) $(TOP_BASE) $(THREADS) lmh_lane $(LANE_VIEWS)/lmh_lane_SS.lib \
+	  > $(TOP_BASE)/synth.log 2>&1 || { tail -20 $(TOP_BASE)/synth.log; exit 1; }
+
+top-base: $(TOP_BASE_NETLIST)
+
 $(TOP)/stamps/floorplan: $(TOP)/outline.mk FORCE
 	$(PYTHON) scripts/stamp.py $@ $(TOP)/outline.mk $(TOP_SDC) flow/top/config.mk flow/top/pins.tcl flow/top/macros.tcl \
 	  flow/top/pdn.tcl flow/scan/swap.tcl flow/check_grid.tcl $(LANE_VIEWS)/lmh_lane.lef $(LANE_VIEWS)/lmh_lane_SS.lib -- $(TOP_DONT_USE)
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/synth/lmh_top.v $(TOP)/stamps/floorplan $(LANE_VIEWS)/lmh_lane_FF.lib $(LANE_VIEWS)/lmh_lane_TT.lib
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BASE_NETLIST) $(TOP)/stamps/floorplan $(LANE_VIEWS)/lmh_lane_FF.lib $(LANE_VIEWS)/lmh_lane_TT.lib
 	@mkdir -p $(TOP_RESULTS)
-	cp $(TOP)/synth/lmh_top.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_BASE_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) do-1_synth do-floorplan
 	ODB=$@ DEF=$(@:.odb=.def) $(LAYOUT) flow/write_def.tcl
@@ -282,7 +304,7 @@ $(TOP)/stamps/place: FORCE
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP)/stamps/place
 	$(TOP_ORFS) do-place
 	ODB=$@ DEF=$(@:.odb=.def) NETLIST=$(@:.odb=.v) $(LAYOUT) flow/write_def.tcl
-	$(PYTHON) tools/check_log.py $(TOP)/synth/synth.log $(TOP)/orfs/logs/asap7/lmh_top/base/*.log
+	$(PYTHON) tools/check_log.py $(TOP_BASE)/synth.log $(TOP)/orfs/logs/asap7/lmh_top/base/*.log
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
@@ -347,7 +369,8 @@ top-gds: $(TOP_FINAL)/lmh_top.gds
 TOP_SIGNOFF_OUT ?= $(BUILD)/signoff/lmh_top
 # It runs beside the project's checks in make signoff, so it takes fewer cores than the machine has
 TOP_SIGNOFF_JOBS ?= 8
-top-signoff: $(TOP_FINAL)/lmh_top.def $(TOP_FINAL)/lmh_top.gds
+# Sign-off's equivalence reads the synthesis of the RTL, which the layout no longer starts from
+top-signoff: $(TOP_FINAL)/lmh_top.def $(TOP_FINAL)/lmh_top.gds $(TOP)/synth/lmh_top.v
 	signoff run $(TOP_SIGNOFF) -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 top-congestion: $(TOP_RESULTS)/3_place.odb
@@ -431,7 +454,7 @@ lane-cell-growth:
 	  --where hold --where repair)
 
 top-cell-growth:
-	$(call cell_growth,top,$(TOP_RESULTS),$(TOP)/synth/lmh_top.v,--ports 'hs_tdata*' --ports 'w_data*' --ports '*' \
+	$(call cell_growth,top,$(TOP_RESULTS),$(TOP_BASE_NETLIST),--ports 'hs_tdata*' --ports 'w_data*' --ports '*' \
 	  --where hold --where repair --where port)
 
 # Flat timing of the top with its eight lanes, on the final netlists and parasitics of both levels. Each
@@ -646,7 +669,7 @@ handoff: lane-views lane-spef top-spef top-lef $(LANE_FINAL)/lmh_lane.def $(LANE
 # output goes to its own log in $(SIGNOFF_PARTS), and its last lines to this target's output.
 SIGNOFF_PARTS = $(BUILD)/signoff-parts
 SIGNOFF_LANE_BUILD = lane-final lane-gds lane-views
-SIGNOFF_TOP_BUILD = top-final top-gds
+SIGNOFF_TOP_BUILD = top-synth top-final top-gds
 SIGNOFF_LANE = lane-signoff lane-final-check
 SIGNOFF_TOP = top-signoff
 SIGNOFF_CHECKS = scan-sim reset-sim flat-timing test-flat-timing power-cycle-sim top-check upf-check mutant-proofs handoff
