@@ -339,7 +339,7 @@ top-route: $(TOP_RESULTS)/5_route.odb
 
 # Final database, with its extracted parasitics and timing at both corners
 $(TOP)/stamps/final: FORCE
-	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/eco.tcl flow/top/eco_clocks.tcl flow/top/corner_budgets.tcl flow/top/final_post.tcl \
+	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk flow/top/eco.tcl flow/top/eco_function.tcl flow/top/eco_clocks.tcl flow/top/corner_budgets.tcl flow/top/final_post.tcl \
 	  flow/top/slack.tcl flow/top/modes.tcl $(ROUTED_REPAIR) $(ROUTED_EDITS)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP)/stamps/final

@@ -426,7 +426,9 @@ four core cycles of the pin (two synchronizer flops and the clamp-enable
 register). A step that has not ended its merge ends with POWER_LOSS, and the
 sequence continues as a power-down. A fall during power-up, while the
 clamps are still closed, only turns the sequence into a power-down, after
-which a waiting step powers the lanes up again.
+which a waiting step powers the lanes up again. A power-up that is no longer
+wanted when the synchronized ``pwr_lane_good`` rises lowers the request at
+once, without starting the lane clock.
 
 Neither reset can drop the rail with the clamps released. The clamp enable
 resets to enabled and the lanes' reset to asserted, and ``pwr_lane_req`` is

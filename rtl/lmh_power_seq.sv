@@ -170,9 +170,13 @@ module lmh_power_seq
         end
       end
       // A power-up, once requested, waits for good before it can turn back,
-      // so the regulator always sees a whole handshake.
+      // so the regulator always sees a whole handshake. If the lanes are no
+      // longer wanted by then, the request falls at once and the lanes' clock
+      // never starts.
       UP_WAIT: begin
-        if (good) begin
+        if (good && go_down) begin
+          state_next = DOWN_WAIT;
+        end else if (good) begin
           state_next = UP_RESET;
         end
       end

@@ -44,9 +44,11 @@ set eco_spef [file join $::env(OBJECTS_DIR) eco_start.spef]
 write_spef $eco_spef
 foreach scene [get_scenes] { read_spef -corner [get_name $scene] $eco_spef }
 
-# Clock edits on the extracted tree (eco_clocks.tcl), routed, then extracted and read back again
+# The power sequencer's functional change (eco_function.tcl) and the clock edits on the extracted tree
+# (eco_clocks.tcl), routed, then extracted and read back again
 source $::env(TOOL_ROUTED_EDITS_TCL)
 begin_routed_edits
+source [file join [file dirname [info script]] eco_function.tcl]
 source [file join [file dirname [info script]] eco_clocks.tcl]
 end_routed_edits
 extract_parasitics -ext_model_file $::env(RCX_RULES)
