@@ -743,11 +743,12 @@ it reads the lane's own netlist and parasitics.
 Open items
 ----------
 
-Release 1.2 is commit ``1c2908e``, built and judged by one
+Release 1.3 is commit ``8568724``, built and judged by one
 ``make signoff`` from a clean checkout (release record in ``runs/``). Its
-layout is that of release 1.1. Both
-levels give SIGNOFF PASS in that run: the lane (lane sign-off 12) and the
-top with its eight lanes (top sign-off 7: DRC, LVS, clocks, electrical,
+layout is that of releases 1.1 and 1.2, with the power sequencer's later
+fix made as an ECO of 16 gates in the top's final stage. Both
+levels give SIGNOFF PASS in that run: the lane (lane sign-off 13) and the
+top with its eight lanes (top sign-off 8: DRC, LVS, clocks, electrical,
 slack, IR and every other check; static drop 0.81%, 1.18% and 1.05% of ``VDD``, ``VDD_LANE`` and ``VSS`` against 1.8%). The engine is
 not signed off, because these items are open:
 
@@ -758,21 +759,14 @@ not signed off, because these items are open:
    * - Item
      - Figure
    * - Flat timing of the top with its eight lanes
-     - functional setup at SS -21.2 ps on the weight and hidden-state
-       inputs (-4,045 ps in all); every other mode and corner meets it.
+     - functional setup at SS -21.1 ps on the weight and hidden-state
+       inputs (-4,197 ps in all); every other mode and corner meets it.
        The lanes' registers are clocked 54 ps (SS) and 43 ps (FF) after
        the top's, and the lanes at the row's ends cannot be clocked
        earlier. The chip should count the top's port budgets from the
        top's own registers, as sign-off does
-   * - Power-up stopped by POWER_DOWN
-     - with the request still waiting for ``pwr_lane_good``, the lanes'
-       clock runs 5 cycles once power-good rises, before the request
-       falls. The lanes' reset stays asserted and every clamp closed,
-       so no lane output reaches the top. The interface says such a
-       power-up stops where it stands, and the power-cycle simulation
-       fails on it
    * - The top's cell count
-     - 34,419 routed, 2,419 over the plan of 32,000, most of the
+     - 34,435 routed, 2,435 over the plan of 32,000, most of the
        excess in hold cells
    * - Hand-off views
      - the top's LEF and the parasitics have no check of their own
@@ -782,5 +776,5 @@ not signed off, because these items are open:
        change an output only after inputs that those rules exclude
 
 The README and ``signoff/pending`` carry the same list as the runs move on;
-``signoff/pending`` holds the project's two misses, flat timing and the
-power-cycle simulation, since no check of the sign-off command misses.
+``signoff/pending`` holds the project's one miss, flat timing, since no
+check of the sign-off command misses.

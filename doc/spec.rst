@@ -735,7 +735,9 @@ nearly all of them hold buffers (6,574 inserted against 4,974 on route 5),
 which its run record explains. Top route 9c, of release 1.1, goes over it
 by 2,419 cells (34,419): its ECO also meets the port budgets of each corner
 alone, as sign-off reads them, and on route 9b that took 1,973 more hold
-cells (8,004 in all), which the record of top route 9 explains.
+cells (8,004 in all), which the record of top route 9 explains. Release
+1.3 keeps that layout and adds the power sequencer's ECO of 16 gates
+(34,435).
 
 Lane utilization is (standard cells + macros) / core, 53% at RTL freeze.
 The macros take 4 x 16.72 x 84 + 6.08 x 11.2 = 5,686 um2. At about

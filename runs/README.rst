@@ -85,6 +85,9 @@ lane sign-off 12         SIGNOFF PASS    +24.4     0          +8.7      0       
 top sign-off 7           SIGNOFF PASS    +29.9     0          +4.5      0         0        155,639     `Release record 1.2`_
 top fix trial, tree      clock tree      -152.1    -15,995    +9.5      n/a       n/a      n/a         `Sequencer fix trial`_
 top fix trial, GRT       global route    -70.7     -4,427     -20.4     n/a       n/a      155,458     `Sequencer fix trial`_
+top sequencer ECO        ECO (flow)      +16.5     0          +13.1     0         not run  155,641     `Sequencer ECO`_
+lane sign-off 13         SIGNOFF PASS    +24.4     0          +8.7      0         0        18,848 die  `Release record 1.3`_
+top sign-off 8           SIGNOFF PASS    +29.7     0          +4.5      0         0        155,641     `Release record 1.3`_
 =======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
 
 Clock-tree and global-route rows at the top give the flow's own timing on estimated parasitics, with
@@ -132,9 +135,14 @@ Lane sign-off 12 and top sign-off 7 are the release run of release 1.2 on a clea
 fix trial is the top's layout built from branch ``power-down-at-good`` (``5ff3b22``), stopped at the
 flow's global-route gate (``sequencer-fix-trial.rst``).
 
+The top sequencer ECO is the final stage alone, run on a copy of release 1.2's routed database with the
+ECO scripts of ``910ab76`` (``sequencer-eco.rst``). Lane sign-off 13 and top sign-off 8 are the release
+run of release 1.3 on a clean checkout of ``8568724`` (``release-1.3.rst``), with ``--record``; its
+layout is release 1.2's below the ECO of the final stage, and its final DEFs equal the ECO trial's.
+
 The IR maps ``ir_lmh_top_VDD.png``, ``ir_lmh_top_VDD_LANE.png``, ``ir_lmh_top_VSS.png``,
-``ir_lmh_lane_VDD.png`` and ``ir_lmh_lane_VSS.png`` were drawn by ``make ir-maps`` in the release run of release 1.2, from top sign-off 7 and lane
-sign-off 12 (``1c2908e``); those named ``_route8`` by ``make ir-maps`` in the release run of release
+``ir_lmh_lane_VDD.png`` and ``ir_lmh_lane_VSS.png`` were drawn by ``make ir-maps`` in the release run of release 1.3, from top sign-off 8 and lane
+sign-off 13 (``8568724``); those named ``_route8`` by ``make ir-maps`` in the release run of release
 1.0, from top sign-off 4 and lane sign-off 8 (``cd584ec``); those named ``_route7h`` by ``scripts/ir_map.py``
 from the IR run of top route 7h (``42035f6``) and lane sign-off 7 (``677258f``), and those named
 ``_route5`` from top sign-off 3 (``20a5db4``).
@@ -163,3 +171,5 @@ count as macros.
 .. _Release record 1.1: release-1.1.rst
 .. _Release record 1.2: release-1.2.rst
 .. _Sequencer fix trial: sequencer-fix-trial.rst
+.. _Sequencer ECO: sequencer-eco.rst
+.. _Release record 1.3: release-1.3.rst

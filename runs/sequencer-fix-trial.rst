@@ -58,3 +58,6 @@ placement and the tree that sign-off has passed. Or the new layout is closed on 
 path above shows that the weight spine's per-lane clamp and final stages and each lane's clamp
 inverter are left to the placer, so they can land hundreds of microns from the lane they serve, and
 the result unit's registers need their clock checked against the mean as the loader's is.
+
+The first way was taken: release 1.3 makes the change as an ECO on release 1.2's routed database
+(``runs/sequencer-eco.rst``).

@@ -48,6 +48,8 @@ later of the two falls, which is the request's after a loss, as the interface co
 ports). A scratch copy of the testbench that never notes the loss fails this check
 in scenario 3 (``pwr_lane_req fell after pwr_lane_good fell, with the rail not lost``), and the
 testbench as committed gives on release 1.2's netlists the one miss of scenario 1 below and nothing else.
+On release 1.3's netlists, which carry the sequencer's fix as an ECO (``runs/sequencer-eco.rst``), it
+passes (last section).
 
 Results
 -------
@@ -75,9 +77,10 @@ In scenario 1 POWER_DOWN was in the core at least 40 cycles before power-good ro
 clock started 4 core cycles after the pin rose and ran 5 cycles before the request fell. The interface
 says that such a power-up stops where it stands, and starting the lanes' clock is the second step of a
 power-up (integration notes, Regulator). The clamps
-stayed closed and the lanes' reset asserted, so nothing reached the top's logic. The check stays in and
-``make power-cycle-sim`` fails on it, until either the sequencer or the interface text is changed. In
-scenario 3 the clock also ran 8 cycles after the loss before the request fell.
+stayed closed and the lanes' reset asserted, so nothing reached the top's logic. The check stayed in,
+and the sequencer was changed: a power-up that is no longer wanted when power-good rises now lowers the
+request at once (``runs/sequencer-eco.rst``). In scenario 3 the clock also ran 8 cycles after the loss
+before the request fell; that is a power-up that was still wanted, and the interface allows it.
 
 Broken copies
 -------------
@@ -113,3 +116,24 @@ The simulation has no delays, and the clamps are sampled twice a core cycle, so 
 samples is not seen. Each scenario is run at one timing only: POWER_DOWN lands at one point of the
 reset hold and the loss at another. Not run are a loss before the lanes' clock starts, a POWER_DOWN
 that meets a step waiting for power (held until the step ends), and the scenarios on the top's RTL.
+
+Release 1.3
+-----------
+
+In the release run of release 1.3 (``runs/release-1.3.rst``), on its final netlists with the
+sequencer's ECO, at 6 threads, ``make power-cycle-sim`` passed: 4,246 core cycles, every step matching
+the model, no top output unknown, and 1,466 clamp samples with no clamp open. Both broken copies failed
+as they must, at the same points as above.
+
+==========  =============  ===========  ==================  ==========  =================
+Scenario    Clamp samples  Lane clock   Lane reset          Off time    Result
+                           cycles       released
+==========  =============  ===========  ==================  ==========  =================
+1           562            0            no                  72          pass
+2           459            11           no                  72          pass
+3           445            12           no                  69          pass
+==========  =============  ===========  ==================  ==========  =================
+
+In scenario 1 the request now falls at 1,707.4 ns, 6 ns before it fell on release 1.2's netlists, and
+the lanes' clock does not run.
+

@@ -7,56 +7,54 @@ returns for each head the eight best tokens with their log-probabilities and the
 An always-on top (`lmh_top`) drives eight copies of one hardened lane partition (`lmh_lane`) on an
 externally switched rail.
 
-![The routed top, route 9c of releases 1.1 and 1.2: eight lanes in a row and the band of the top's own rows above them](runs/lmh_top_route9c.png)
+![The routed top, route 9c of releases 1.1 to 1.3: eight lanes in a row and the band of the top's own rows above them](runs/lmh_top_route9c.png)
 
-**Release 1.2** is commit `1c2908e`, built and judged by one `make signoff` from a clean checkout in
-1 h 58 min (`runs/release-1.2.rst`). Its layout is that of release 1.1 (`abada84`,
-`runs/release-1.1.rst`); it differs only in the IR maps' check that their reports come from one run.
-Release 1.0 (`cd584ec`, `runs/release-1.0.rst`) is superseded. An earlier release run, of `6fa63bf`,
-failed the top's clock checks (`runs/release-run-6fa63bf.rst`), which the ECO's clock edits of top
-route 9c mend.
+**Release 1.3** is commit `8568724`, built and judged by one `make signoff` from a clean checkout in
+1 h 42 min (`runs/release-1.3.rst`). Its layout is that of releases 1.1 (`abada84`) and 1.2 (`1c2908e`),
+with the power sequencer's later fix made by the top's final stage as an ECO of 16 gates
+(`runs/sequencer-eco.rst`); the picture, drawn from release 1.1, shows it at this scale. Releases
+1.0 to 1.2 (`runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.2.rst`) are superseded.
+An earlier release run, of `6fa63bf`, failed the top's clock checks (`runs/release-run-6fa63bf.rst`),
+which the ECO's clock edits of top route 9c mend.
 
 **Status.** The engine is not signed off. Both levels give SIGNOFF PASS in the release run: the lane
-(`lmh_lane`, lane sign-off 12) and the top with its eight lanes (`lmh_top`, top sign-off 7, every one
+(`lmh_lane`, lane sign-off 13) and the top with its eight lanes (`lmh_top`, top sign-off 8, every one
 of its checks from DRC and LVS to slack, clocks and IR). Every project check of `make signoff` passed in
 that run but flat timing of the top with its eight lanes, which misses the functional setup at SS by
-21.2 ps after five attempts. Since the release the power-cycle simulation also cuts power-ups short
-(`runs/sim-checks-2.rst`). On the release's netlists every clamp stays closed, but the check fails on
-one point: after a POWER_DOWN that came before `pwr_lane_good` rose, the lanes' clock still runs for 5
-cycles, so `make power-cycle-sim` fails on the current main. The sequencer's fix is on branch
-`power-down-at-good`, and its top layout has not closed yet (`runs/sequencer-fix-trial.rst`). The RTL
-of the release is frozen at commit `677258f`.
+21.1 ps after five attempts. The power-cycle simulation, which cuts three power-ups short, passes on
+the release's netlists (`runs/sim-checks-2.rst`). The RTL was frozen at commit `677258f` and has
+changed once since, in the power sequencer (`910ab76`), for the power-cycle simulation's miss.
 The lane width `LANE_WEIGHTS` is 4 (`runs/lane-width.rst`). Figures below come from the runs named in
-`runs/README.rst`, each with its commit. `signoff/pending` lists the two project checks that miss, flat
-timing and the power-cycle simulation, with their figures; no check of the sign-off command misses.
+`runs/README.rst`, each with its commit. `signoff/pending` lists the one project check that misses,
+flat timing, with its figure; no check of the sign-off command misses.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, core clock 833 ps | slack >= 0 | lane +24.4 ps; top +29.9 ps | lane sign-off 12; top sign-off 7 |
-| Hold at SS, TT and FF | slack >= 0 | lane +8.7 ps (FF); top +4.48 ps (FF) | lane sign-off 12; top sign-off 7 |
-| Shift mode (10 ns) | slack >= 0 | lane +6.73 ns setup; top +628.3 ps setup, hold as above | lane sign-off 7; top sign-off 7 |
-| Clock arrival of port registers | within 5% of the period of the mean | top, core clock: 38.6 ps at most (SS), against 41.65 ps | top sign-off 7 |
-| Flat timing, top with eight lanes | slack >= 0 | **missed**: func SS setup -21.2 ps (-4,045 ps in all) (`w_data`, `hs_tdata`); every other mode and corner met | release run |
+| Setup at SS, core clock 833 ps | slack >= 0 | lane +24.4 ps; top +29.7 ps | lane sign-off 13; top sign-off 8 |
+| Hold at SS, TT and FF | slack >= 0 | lane +8.7 ps (FF); top +4.48 ps (FF) | lane sign-off 13; top sign-off 8 |
+| Shift mode (10 ns) | slack >= 0 | lane +6.73 ns setup; top +628.3 ps setup, hold as above | lane sign-off 7; top sign-off 8 |
+| Clock arrival of port registers | within 5% of the period of the mean | top, core clock: 38.6 ps at most (SS), against 41.65 ps | top sign-off 8 |
+| Flat timing, top with eight lanes | slack >= 0 | **missed**: func SS setup -21.1 ps (-4,197 ps in all) (`w_data`, `hs_tdata`); every other mode and corner met | release run |
 | SLVT share | at most 32% of cells | lane 2.8%, top 10.9% | lane route 5; release run (`make top-check`) |
-| Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.34%; top `VDD` 0.81%, `VDD_LANE` 1.18%, `VSS` 1.05% (route 5's grid: 1.00%, 4.91%, 4.34%) | lane sign-off 12; top sign-off 7; top sign-off 3 |
+| Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.34%; top `VDD` 0.81%, `VDD_LANE` 1.18%, `VSS` 1.05% (route 5's grid: 1.00%, 4.91%, 4.34%) | lane sign-off 13; top sign-off 8; top sign-off 3 |
 | Static drop maps | (deliverable) | `runs/ir_lmh_top_VDD_LANE.png`, `runs/ir_lmh_top_VSS.png`, `runs/ir_lmh_top_VDD.png`, `runs/ir_lmh_lane_VDD.png`, `runs/ir_lmh_lane_VSS.png`: worst lane cell of `VDD_LANE` 10.6 mV (1.52%) with both levels added, against 2.4% | `make ir-maps` in the release run |
 | Isolation: cells before a clamp or between two lanes | none | 0 and 0 (route 5: 352 and 198) | release run (`make top-check`) |
-| Lane utilization at RTL freeze | 53% | 53.0% at synthesis, 58.5% routed | lane sign-off 12 |
+| Lane utilization at RTL freeze | 53% | 53.0% at synthesis, 58.5% routed | lane sign-off 13 |
 | Channels between lanes | at most 12 um | 9.97 to 10.01 um | release run (`make top-check`) |
 | Hidden-state chain latency | at most 3 cycles | 2 | lane testbench, latency |
 | Merge latency, by slot | at most 4 cycles | 4 | lane testbench, latency |
 | Weight rate, sustained step | at least 99% of 8 x W | 100% | top testbench, workload |
-| Lane power, sustained compute | (input to IR) | 51.6 mW, 33.9 mW of it in the SRAMs | lane sign-off 12 (SRAM share: lane sign-off 7) |
-| Lane cells | about 25,000 (estimate); plan 29,000 at synthesis, 34,000 routed | 28,802 at synthesis, 33,229 routed | lane sign-off 12 |
-| Top cells | about 16,000 (estimate); plan 20,500 at synthesis, 32,000 routed | 20,289 at synthesis, 34,419 routed, **2,419 over the plan** (taps and fill aside) | top sign-off 7 |
-| Cells placed in all | about 216,000 (estimate); plan 252,500 and 304,000 | 250,705 at synthesis, 300,251 routed (8 x 33,229 + 34,419) | as above |
+| Lane power, sustained compute | (input to IR) | 51.6 mW, 33.9 mW of it in the SRAMs | lane sign-off 13 (SRAM share: lane sign-off 7) |
+| Lane cells | about 25,000 (estimate); plan 29,000 at synthesis, 34,000 routed | 28,802 at synthesis, 33,229 routed | lane sign-off 13 |
+| Top cells | about 16,000 (estimate); plan 20,500 at synthesis, 32,000 routed | 20,289 at synthesis of the layout's base (20,231 for the RTL), 34,435 routed, **2,435 over the plan** (taps and fill aside) | top sign-off 8 |
+| Cells placed in all | about 216,000 (estimate); plan 252,500 and 304,000 | 250,705 at synthesis, 300,267 routed (8 x 33,229 + 34,435) | as above |
 
 The plan is the specification's (Budgets, Size), set beside the requirements' estimates; the record
 of the cells that layout adds is `runs/top-cell-growth.rst`, and `runs/top-route-9.rst` gives the hold
-cells that the corner budgets added. Commits: the release run (lane sign-off 12, top sign-off 7, flat
-timing and our own checks) on `1c2908e`, lane sign-off 7 on `677258f`, top sign-off 3 on `20a5db4`.
+cells that the corner budgets added. Commits: the release run (lane sign-off 13, top sign-off 8, flat
+timing and our own checks) on `8568724`, lane sign-off 7 on `677258f`, top sign-off 3 on `20a5db4`.
 
 The top's timing rests on the lane's Liberty written from the routed lane, and every SRAM figure on
 the kit's typical-only SRAM Liberty, so those figures are estimates. The lane's Liberty agrees with the
@@ -66,24 +64,20 @@ are conservative.
 
 ## What is signed off and what is open
 
-Signed off, by the sign-off command in the release run on `1c2908e` (`runs/release-1.2.rst`): the lane
-(`lmh_lane`, lane sign-off 12, SIGNOFF PASS) and the top with its eight lanes (`lmh_top`, top sign-off
-7, SIGNOFF PASS, 29 checks passed). The engine is not signed off, because these items are open:
+Signed off, by the sign-off command in the release run on `8568724` (`runs/release-1.3.rst`): the lane
+(`lmh_lane`, lane sign-off 13, SIGNOFF PASS) and the top with its eight lanes (`lmh_top`, top sign-off
+8, SIGNOFF PASS, 29 checks passed). Every project check of that run passed but flat timing. The engine
+is not signed off, because these items are open:
 
-* Flat timing of the top with its eight lanes misses the functional setup at SS by 21.2 ps (-4,045 ps in all) on the
+* Flat timing of the top with its eight lanes misses the functional setup at SS by 21.1 ps (-4,197 ps in all) on the
   weight and hidden-state inputs; every other mode and corner meets it. Flat timing
   counts the port budgets from the mean clock arrival of all registers, and the lanes' registers are
   clocked 54.3 ps (SS) and 43.3 ps (FF) after the top's. Four attempts at the lanes' clock
   (`runs/top-route-8.rst`) and a fifth at the budgets (`runs/top-route-9.rst`) missed; the lanes at the
   row's ends cannot be clocked earlier.
-* `make power-cycle-sim` fails on the release's netlists: in a power-up that a POWER_DOWN stopped before
-  `pwr_lane_good` rose, the lanes' clock runs for 5 cycles once power-good rises, with their reset
-  asserted and every clamp closed (`runs/sim-checks-2.rst`). The interface says that such a power-up
-  stops where it stands. The fix in the power sequencer (branch `power-down-at-good`) passes the RTL
-  testbench, but the top's layout built from it stopped at global route, 70.7 ps short of setup, on a
-  new placement and clock tree (`runs/sequencer-fix-trial.rst`).
-* The top's routed cell count is 2,419 over the plan (34,419 against 32,000): the corner budgets
-  that top sign-off's hold needed added 1,973 hold cells on route 9b (`runs/top-route-9.rst`).
+* The top's routed cell count is 2,435 over the plan (34,435 against 32,000): the corner budgets
+  that top sign-off's hold needed added 1,973 hold cells on route 9b (`runs/top-route-9.rst`), and the
+  sequencer's ECO 16 gates (`runs/sequencer-eco.rst`).
 * Mutants that the testbenches do not catch: lane 95 is proved equivalent from reset, lane 14 under
   the interface's step order, and lane 102 and top 109 under its frame and start rules (`make
   mutant-proofs`, `runs/mutant-proofs.rst`). Lane 102 and top 109 change an output only after inputs
@@ -120,7 +114,10 @@ The test command, which CI runs, is
 It needs the tools listed in `tools/README.rst`, OpenROAD-flow-scripts with the ASAP7 platform, and the
 machine's `signoff` command, which is the project's sign-off and is a tool the project needs. Stages of
 each level are separate make targets (`lane-synth`, `lane-place`, `top-place` and so on) that restart
-from their saved databases. `build/` is a work folder and is never committed.
+from their saved databases. The top's layout starts from `make top-base`, a synthesis with the power
+sequencer of release 1.2 (`flow/top/base/README.rst`), and its final stage makes the sequencer's later
+change as an ECO; `make top-synth` synthesizes the RTL itself, which sign-off's equivalence compares
+with. `build/` is a work folder and is never committed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on the lane
 and on the top, and runs every check of our own below; it takes several hours, mostly in the top's
