@@ -332,8 +332,10 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP)/stamps/route: FORCE
 	$(PYTHON) scripts/stamp.py $@ flow/top/config.mk
 
+# The routed DEF is the start of sign-off's frozen table: what the final stage's ECO changed
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP)/stamps/route
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB=$@ DEF=$(@:.odb=.def) $(LAYOUT) flow/write_def.tcl
 
 top-route: $(TOP_RESULTS)/5_route.odb
 

@@ -71,6 +71,13 @@ from = ["u_status_crossing.bundle_levels", "u_status_crossing.bundle_events"]
 to = ["u_status_crossing.levels", "u_status_crossing.events"]
 reason = "the status words are held from request to acknowledge and taken once the synchronized request rises (four-phase handshake)"
 
+# The final stage's ECO (the sequencer's change, clock edits and timing repair) on the routed database;
+# its repair moves a few hold buffers aside, so placement is not held
+[frozen]
+start = "build/top/orfs/results/asap7/lmh_top/base/5_route.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the final stage's ECO changes the routed top, and its ports, pin shapes, pin order and outline must stay those of the routed database"
+
 # Scan flops are swapped in after the floorplan and the chains stitched after a first global placement
 [[inserted]]
 hold = { scan_en = 0 }
