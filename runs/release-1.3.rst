@@ -134,6 +134,9 @@ Flat timing::
 
 The power-cycle simulation's results on this run are in ``runs/sim-checks-2.rst`` (Release 1.3).
 
+The top's configuration had no ``[frozen]`` table in this run. The one added after it passed on this
+run's layout (``runs/sequencer-eco.rst``, Frozen table).
+
 Open items
 ----------
 

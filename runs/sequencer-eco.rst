@@ -88,12 +88,20 @@ did not run; in all, 4,246 core cycles and 1,466 clamp samples, none with a clam
 The release run of the ECO is ``runs/release-1.3.rst``. Its final DEF equals this trial's (same MD5),
 and it ran the power-cycle simulation again on the routed ECO's own netlist, with the same result.
 
+Frozen table
+------------
+
+Release 1.3's sign-off ran with no ``[frozen]`` table. One was added after it: ``make signoff`` now
+writes the routed DEF, and the top's configuration holds ports, pin shapes, pin order and outline
+against it. It was run with ``--only frozen`` on the trial build above, whose routed and final DEFs
+equal release 1.3's (same MD5), and passed. The final stage added 2,481 cells, removed none, resized
+157, moved 11 and rerouted 4,173 nets, most of them in the timing repair that release 1.2's final
+stage also made. Holding placement as well (tried on release 1.3's own build, with a scratch
+configuration) failed on those 11 moves, hold buffers near x = 4 um that the repair's legalization
+shifted by up to 0.22 um, so placement is not held.
+
 Not done
 --------
 
-* No ``[frozen]`` table compares the final layout with the routed base database, since the final
-  stage's clock edits and repair change cells as they did before the ECO. What ties the layout to
-  release 1.2 is that the placement, tree and global-route DEFs of the release run equal release 1.2's,
-  and the figures above.
 * The ECO's gates are written by hand from the RTL change, not computed from the new synthesis; the
   equivalence proofs above are what shows that they match it.
