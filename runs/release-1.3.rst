@@ -137,6 +137,14 @@ The power-cycle simulation's results on this run are in ``runs/sim-checks-2.rst`
 The top's configuration had no ``[frozen]`` table in this run. The one added after it passed on this
 run's layout (``runs/sequencer-eco.rst``, Frozen table).
 
+A whole ``make signoff`` of ``b6687b1``, which adds the frozen table, was started at 01:58 from a clean
+clone to confirm it, and did not finish: the machine's disk filled with other build folders kept beside
+it, and from 02:13 its parts failed with ``No space left on device``. Up to then it built the same
+layouts (final DEFs of both levels equal to this run's), the lane gave SIGNOFF PASS again, flat timing
+read the same -21.1 ps, and the top's sign-off run had passed lock, size, structure, equiv, design,
+bench, rtl, gatesim, coverage, placement, frozen (4 of 4 items), mutants and lvs before its drc check
+stopped with an error. It counts for nothing else, and was not run again.
+
 Open items
 ----------
 
