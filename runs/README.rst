@@ -88,6 +88,8 @@ top fix trial, GRT       global route    -70.7     -4,427     -20.4     n/a     
 top sequencer ECO        ECO (flow)      +16.5     0          +13.1     0         not run  155,641     `Sequencer ECO`_
 lane sign-off 13         SIGNOFF PASS    +24.4     0          +8.7      0         0        18,848 die  `Release record 1.3`_
 top sign-off 8           SIGNOFF PASS    +29.7     0          +4.5      0         0        155,641     `Release record 1.3`_
+lane sign-off 14         SIGNOFF PASS    +24.4     0          +8.7      0         0        18,848 die  `Release record 1.3`_
+top sign-off 9           SIGNOFF PASS    +29.7     0          +4.5      0         0        155,641     `Release record 1.3`_
 =======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
 
 Clock-tree and global-route rows at the top give the flow's own timing on estimated parasitics, with
@@ -139,6 +141,8 @@ The top sequencer ECO is the final stage alone, run on a copy of release 1.2's r
 ECO scripts of ``910ab76`` (``sequencer-eco.rst``). Lane sign-off 13 and top sign-off 8 are the release
 run of release 1.3 on a clean checkout of ``8568724`` (``release-1.3.rst``), with ``--record``; its
 layout is release 1.2's below the ECO of the final stage, and its final DEFs equal the ECO trial's.
+Lane sign-off 14 and top sign-off 9 are a whole ``make signoff`` of ``8d76ffd``, after release 1.3,
+which adds the top's frozen table and builds the same layouts.
 
 The IR maps ``ir_lmh_top_VDD.png``, ``ir_lmh_top_VDD_LANE.png``, ``ir_lmh_top_VSS.png``,
 ``ir_lmh_lane_VDD.png`` and ``ir_lmh_lane_VSS.png`` were drawn by ``make ir-maps`` in the release run of release 1.3, from top sign-off 8 and lane

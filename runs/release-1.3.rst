@@ -143,7 +143,15 @@ it, and from 02:13 its parts failed with ``No space left on device``. Up to then
 layouts (final DEFs of both levels equal to this run's), the lane gave SIGNOFF PASS again, flat timing
 read the same -21.1 ps, and the top's sign-off run had passed lock, size, structure, equiv, design,
 bench, rtl, gatesim, coverage, placement, frozen (4 of 4 items), mutants and lvs before its drc check
-stopped with an error. It counts for nothing else, and was not run again.
+stopped with an error. It counts for nothing else.
+
+A second one, of ``8d76ffd`` (the record above, with nothing else changed since ``b6687b1``), ran from
+a clean clone from 02:48:42 to 04:38:14 (1 h 50 min), beside CI for its first 12 minutes. It built the
+same layouts and ended ``SIGNOFF PASS lmh_lane: 28 passed`` (lane sign-off 14) and ``SIGNOFF PASS
+lmh_top: 30 passed; not applicable: antenna, rebuilt, faults, record`` (top sign-off 9, with frozen:
+2,481 cells added, none removed, 157 resized, 11 moved, 4,173 nets rerouted). Every project check
+passed but flat timing, at the same -21.1 ps, and every sign-off figure that went to
+``runs/signoff.csv`` equals this run's.
 
 Open items
 ----------

@@ -17,8 +17,9 @@ with the power sequencer's later fix made by the top's final stage as an ECO of 
 An earlier release run, of `6fa63bf`, failed the top's clock checks (`runs/release-run-6fa63bf.rst`),
 which the ECO's clock edits of top route 9c mend. Since release 1.3, main adds records and a frozen
 table in the top's sign-off configuration that compares the final layout with the routed one; it
-passed on the release's layout with `--only frozen`, and again inside a whole `make signoff` of
-`b6687b1` that a full disk stopped before it ended (`runs/release-1.3.rst`).
+passed on the release's layout with `--only frozen`, and in a whole `make signoff` of `8d76ffd`
+(lane sign-off 14 and top sign-off 9, SIGNOFF PASS at both, every project check but flat timing
+passing; `runs/release-1.3.rst`).
 
 **Status.** The engine is not signed off. Both levels give SIGNOFF PASS in the release run: the lane
 (`lmh_lane`, lane sign-off 13) and the top with its eight lanes (`lmh_top`, top sign-off 8, every one
