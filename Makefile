@@ -262,17 +262,18 @@ $(TOP)/outline.mk: $(LANE_VIEWS)/lmh_lane.lef flow/top/outline.tcl
 	  || { tail -5 $(TOP)/outline.log; rm -f $@; exit 1; }
 	@grep Outline: $(TOP)/outline.log
 
-# Base of the layout (flow/top/base/README.rst): the top synthesized with the power sequencer of release
-# 1.2, whose layout the final stage's ECO then changes to the current RTL (flow/top/eco_function.tcl).
-# Sign-off proves the result against the synthesis above and against the RTL.
+# Base of the layout (flow/top/base/README.rst): the top synthesized with the power sequencer, weight
+# spine and register block of release 1.2, whose layout the final stage's ECO then changes to the
+# current RTL (flow/top/eco_function.tcl). Sign-off proves the result against the synthesis above and
+# against the RTL.
 TOP_BASE = $(TOP)/base
-TOP_BASE_RTL = flow/top/base/lmh_power_seq.sv
+TOP_BASE_MODULES = lmh_power_seq lmh_weight_spine lmh_ahb_regs
 TOP_BASE_NETLIST = $(TOP_BASE)/lmh_top.v
 
 $(TOP_BASE)/files.f: $(TOP)/synth/files.f FORCE
 	@mkdir -p $(@D)
-	sed 's|^rtl/lmh_power_seq.sv$$|$(TOP_BASE_RTL)|' $< > $@.new
-	@grep -qx '$(TOP_BASE_RTL)' $@.new || { echo "top base: no rtl/lmh_power_seq.sv in $<"; rm $@.new; exit 1; }
+	sed $(foreach module,$(TOP_BASE_MODULES),-e 's|^rtl/$(module).sv$$|flow/top/base/$(module).sv|') $< > $@.new
+	@for module in $(TOP_BASE_MODULES); do grep -qx "flow/top/base/$$module.sv" $@.new || { echo "top base: no rtl/$$module.sv in $<"; rm $@.new; exit 1; }; done
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP)/stamps/base: $(TOP_BASE)/files.f FORCE
