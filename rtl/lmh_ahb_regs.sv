@@ -253,7 +253,7 @@ module lmh_ahb_regs
 
   assign new_errors[0] = status_events[EVENT_HS_TLAST];
   assign new_errors[1] = status_events[EVENT_POWER_LOSS];
-  assign new_errors[2] = ctrl_start & !busy & !config_ok;
+  assign new_errors[2] = ctrl_start & !config_ok;
   assign new_errors[3] = (ctrl_start & busy) | status_events[EVENT_BUSY];
   assign new_errors[4] = ctrl_write & ctrl_multiple;
   assign new_errors[5] = status_events[EVENT_NONFINITE];

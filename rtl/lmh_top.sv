@@ -324,6 +324,7 @@ module lmh_top
     .rows(step_rows),
     .lane_reset_n(lane_reset_n),
     .clamp_enable(clamp_enable),
+    .power_good(power_good),
     .power_good_pin(pwr_lane_good),
     .lane_valid(lane_wt_valid),
     .lane_data(lane_wt_data),

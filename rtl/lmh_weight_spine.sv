@@ -24,6 +24,7 @@ module lmh_weight_spine
   input  logic [ROW_BITS-1:0]               rows,
   input  logic                              lane_reset_n,
   input  logic                              clamp_enable,
+  input  logic                              power_good,
   input  logic                              power_good_pin,
 
   output logic [LANES-1:0]                  lane_valid,
@@ -51,7 +52,7 @@ module lmh_weight_spine
   logic [LANES-1:0]            reset_stage;
   logic [LANES-1:0]            clamp_copy;
   logic [LANES-1:0]            clamp_stage;
-  logic [LANES-1:0]            good_local;
+  logic [LANES-1:0]            good_stage;
   logic [LANES-1:0]            final_stage;
   logic [LANES-1:0]            nonfinite_stage;
   logic [LANES-1:0]            final_middle;
@@ -128,14 +129,12 @@ module lmh_weight_spine
       end
     end
 
-    // Reset and clamps of the lane. Power-good is synchronized here as well,
-    // so that a loss closes the clamps three cycles after the pin falls
-    // without a path along the band.
-    lmh_sync u_good_sync (
-      .clk(clk),
-      .d(power_good_pin),
-      .q(good_local[lane])
-    );
+    // Reset and clamps of the lane. Power-good is the sequencer's synchronized
+    // copy one register later, so no clamp closes on a pulse that the
+    // sequencer does not take as a loss.
+    always_ff @(posedge clk) begin
+      good_stage[lane] <= power_good;
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -145,7 +144,7 @@ module lmh_weight_spine
       end else begin
         reset_stage[lane] <= lane_reset_n;
         clamp_copy[lane] <= clamp_enable;
-        clamp_stage[lane] <= clamp_copy[lane] | !good_local[lane];
+        clamp_stage[lane] <= clamp_copy[lane] | !good_stage[lane];
       end
     end
 
