@@ -13,6 +13,17 @@ module lmh_top_tb;
   localparam int REGULATOR_RISE_TICKS = 42;
   localparam int REGULATOR_FALL_TICKS = 28;
   localparam real WATCHDOG_NS = 2.0e6;
+  localparam int WEIGHT_SPACING = 8 / LANE_WEIGHTS;
+
+  // Power-good dips. The first result beat follows the last weight beat by at most the two spine
+  // registers, the drain to final (under 100), the merge (72) and the start of emit (under 60). A dip
+  // can only bring a step's end forward, so the step ends by the clean step's last result beat, and
+  // STATUS shows it within 4 core cycles to the clamps, 16 fabric cycles of STATUS age and one read of
+  // about 10 fabric cycles.
+  localparam int GOOD_DIP_LEAD = 4;
+  localparam int GOOD_DIP_TRAIL = 4;
+  localparam int FIRST_RESULT_REACH = 2 + 100 + 72 + 60;
+  localparam int STATUS_LAG_CYCLES = 4 + 39 + 25;
 
   // AHB transfer sizes
   localparam logic [2:0] SIZE_BYTE = 3'b000;
@@ -114,7 +125,7 @@ module lmh_top_tb;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic pwr_lane_req;
-  logic pwr_lane_good = 1'b0;
+  wire pwr_lane_good;
   logic irq;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
@@ -324,6 +335,7 @@ module lmh_top_tb;
   logic [31:0] w_state = '0;
   int w_first_cycle = -1;
   int w_last_cycle = -1;
+  int w_stream_first_cycle = -1;
   real w_first_ns = 0.0;
   real w_last_ns = 0.0;
 
@@ -356,6 +368,9 @@ module lmh_top_tb;
         if (w_first_cycle < 0) begin
           w_first_cycle = core_cycle;
           w_first_ns = $realtime;
+        end
+        if (w_position == 0) begin
+          w_stream_first_cycle = core_cycle;
         end
         w_last_cycle = core_cycle;
         w_last_ns = $realtime;
@@ -411,6 +426,7 @@ module lmh_top_tb;
   int res_beat = 0;
   int res_packets = 0;
   int res_last_cycle = 0;
+  int res_first_cycle = 0;
   int res_packet_mismatches = 0;
   bit res_hold = 1'b0;
   bit res_random = 1'b0;
@@ -432,6 +448,9 @@ module lmh_top_tb;
           fail($sformatf("unexpected result beat %016h", res_tdata));
         end else begin
           automatic logic [63:0] expected = res_mem[res_expect[0] * RES_STRIDE + res_beat];
+          if (res_beat == 0) begin
+            res_first_cycle = core_cycle;
+          end
           if (res_tdata !== expected) begin
             res_packet_mismatches++;
             if (res_packet_mismatches <= 6) begin
@@ -699,23 +718,56 @@ module lmh_top_tb;
 
   bit regulator_fail = 1'b0;
   int regulator_count = 0;
+  logic regulator_good = 1'b0;
+  logic good_dip = 1'b0;
+
+  assign pwr_lane_good = regulator_good & ~good_dip;
 
   initial begin
     #0.05;
     forever begin
       #(REGULATOR_TICK_NS);
       if (regulator_fail) begin
-        pwr_lane_good = 1'b0;
+        regulator_good = 1'b0;
         regulator_count = 0;
-      end else if ((pwr_lane_req === 1'b1) != pwr_lane_good) begin
+      end else if ((pwr_lane_req === 1'b1) != regulator_good) begin
         regulator_count++;
         if (regulator_count >= ((pwr_lane_req === 1'b1) ? REGULATOR_RISE_TICKS : REGULATOR_FALL_TICKS)) begin
-          pwr_lane_good = (pwr_lane_req === 1'b1);
+          regulator_good = (pwr_lane_req === 1'b1);
           regulator_count = 0;
         end
       end else begin
         regulator_count = 0;
       end
+    end
+  end
+
+  // Power-good dips shorter than a core period, low across the edge of core cycle good_dip_cycle and no
+  // other. The test procedures only post the cycle, because this process must own the pin like the pin
+  // driver below.
+  //
+  // GOOD_PULSE_LANE7 instead gives the 0 to lane 7's own power-good synchronizer of the earlier RTL,
+  // which had one per lane. Its input port shares the pin's net, so a force there reaches every copy.
+  // The first flop is forced to 0 from that edge to the next, then set back to the 1 it would hold.
+  int good_dip_cycle = -1;
+  int good_dips = 0;
+
+  always @(posedge core_clk) begin
+    if (core_cycle == good_dip_cycle - 1) begin
+      #(core_period_ns / 4.0);
+`ifdef GOOD_PULSE_LANE7
+      #(core_period_ns);
+      force dut.u_weight_spine.g_lane[7].u_good_sync.stage1 = 1'b0;
+      #(core_period_ns);
+      force dut.u_weight_spine.g_lane[7].u_good_sync.stage1 = 1'b1;
+      release dut.u_weight_spine.g_lane[7].u_good_sync.stage1;
+`else
+      good_dip = 1'b1;
+      #(core_period_ns * 0.9);
+      good_dip = 1'b0;
+`endif
+      good_dip_cycle = -1;
+      good_dips++;
     end
   end
 
@@ -1759,6 +1811,176 @@ module lmh_top_tb;
       check_counts("power loss");
     endtask
 
+    // Power-good dips of one core cycle, swept from the end of compute into emit
+
+    int dip_last_aborted = 0;
+    int dip_first_completed = 0;
+    int dip_aborts = 0;
+    int dip_completions = 0;
+    int dip_end_bound = 0;
+    int dip_end_latest = 0;
+
+    // Runs one step of slot 0 whose power-good dip is sampled offset core cycles after the edge that
+    // takes the step's last weight beat, then a clean step. Weights are offered every cycle, so the last
+    // beat's edge is known from the first.
+    task good_dip_step(input int offset);
+      string what;
+      int packets;
+      int accepted;
+      int dips;
+      int predicted;
+      int waited;
+      bit completed;
+      logic [31:0] status;
+      logic [31:0] error_bits;
+      logic [31:0] irq_bits;
+      what = $sformatf("power-good dip %0d cycles after the last weight beat", offset);
+      reg_write(REG_IRQ_STATUS, 32'h1);
+      packets = res_packets;
+      accepted = w_accepted;
+      dips = good_dips;
+`ifdef GOOD_PULSE_LANE7
+      offer_step(0, SHAPE_NORMAL, 1'b1);
+`else
+      offer_step(0, SHAPE_NORMAL, offset > 0);
+`endif
+      start_step(0, SHAPE_NORMAL);
+      waited = 0;
+      while (w_accepted == accepted && waited < step_limit(0)) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (w_accepted == accepted) begin
+        fail({what, ": no weight beat taken"});
+        finish_run();
+      end
+      predicted = w_stream_first_cycle + WEIGHT_SPACING * (case_w_beats[0] - 1);
+      good_dip_cycle = predicted + offset;
+      if (good_dip_cycle <= core_cycle + 1) begin
+        fail($sformatf("%s: core cycle %0d already passed", what, good_dip_cycle));
+        finish_run();
+      end
+      while (good_dips == dips) begin
+        @(posedge core_clk);
+      end
+      if (offset > 0 && w_last_cycle != predicted) begin
+        fail($sformatf("%s: last weight beat in core cycle %0d, %0d expected at the full rate", what, w_last_cycle,
+                       predicted));
+      end
+
+      // The step must end by the bound whatever the dip hit
+      reg_read(REG_STATUS, status);
+      while ((status & (ST_BUSY | ST_EMIT | ST_PHASE)) != 32'h0
+             && core_cycle - (predicted + offset) < dip_end_bound) begin
+        reg_read(REG_STATUS, status);
+      end
+      if ((status & (ST_BUSY | ST_EMIT | ST_PHASE)) != 32'h0) begin
+        fail($sformatf("%s: STATUS %08h %0d core cycles after the dip, the step has not ended (bound %0d)", what,
+                       status, core_cycle - (predicted + offset), dip_end_bound));
+        finish_run();
+      end
+      dip_end_latest = (core_cycle - (predicted + offset) > dip_end_latest) ? core_cycle - (predicted + offset)
+                                                                             : dip_end_latest;
+
+      // Either aborted with no beat, or all 36 beats and DONE. ERROR and DONE lag STATUS by up to the
+      // crossing's 16 fabric cycles.
+      wait_fabric(20);
+      completed = res_packets > packets;
+      reg_read(REG_ERROR, error_bits);
+      reg_read(REG_IRQ_STATUS, irq_bits);
+`ifdef GOOD_PULSE_LANE7
+      if (error_bits != ERR_POWER_LOSS && !(completed && error_bits == 32'h0)) begin
+        fail($sformatf("%s: ERROR %08h, POWER_LOSS or a clean step expected", what, error_bits));
+      end
+`else
+      if (error_bits != ERR_POWER_LOSS) begin
+        fail($sformatf("%s: ERROR %08h, POWER_LOSS alone expected", what, error_bits));
+      end
+`endif
+      if (completed) begin
+        if (irq_bits[0] !== 1'b1) begin
+          fail({what, ": all 36 beats sent but IRQ_STATUS.DONE clear"});
+        end
+        if (dip_completions == 0) begin
+          dip_first_completed = offset;
+        end
+        dip_completions++;
+      end else begin
+        if (irq_bits[0] !== 1'b0 || res_beat != 0) begin
+          fail($sformatf("%s: aborted step sent %0d beats, IRQ_STATUS %08h", what, res_beat, irq_bits));
+        end
+        if (dip_completions > 0) begin
+          fail($sformatf("%s: aborted, although the dip %0d cycles after the last weight beat left the step whole",
+                         what, dip_first_completed));
+        end
+        if (res_expect.size() > 0) begin
+          void'(res_expect.pop_back());
+          void'(res_label.pop_back());
+        end
+        dip_last_aborted = offset;
+        dip_aborts++;
+      end
+      reg_write(REG_ERROR, ERR_ALL);
+      if (error_bits[1]) begin
+        regulator_recovers();
+      end
+
+      // The next step runs in full once the lanes are back
+      offer_step(0, SHAPE_NORMAL, 1'b1);
+      start_step(0, SHAPE_NORMAL);
+      wait_packets(res_packets + 1, step_limit(0), {what, ": next step"});
+      wait_idle({what, ": next step"});
+    endtask
+
+    task test_power_good_pulse();
+      int reach;
+      int stride = 9;
+      load_case(0, "abort", 1);
+      if (case_hidden[0] != 256 || case_rows[0] != 2) begin
+        fail($sformatf("%s: H %0d, %0d rows, the dips need H 256 and 2 rows", case_label[0], case_hidden[0],
+                       case_rows[0]));
+        finish_run();
+      end
+      configure(0);
+
+      // A clean step gives the reach of the merge at the ports: the first result beat
+      offer_step(0, SHAPE_NORMAL, 1'b1);
+      start_step(0, SHAPE_NORMAL);
+      wait_packets(res_packets + 1, step_limit(0), "step before the dips");
+      wait_idle("step before the dips");
+      reach = res_first_cycle - w_last_cycle;
+      if (reach > FIRST_RESULT_REACH) begin
+        fail($sformatf("first result beat %0d core cycles after the last weight beat, at most %0d expected", reach,
+                       FIRST_RESULT_REACH));
+      end
+      dip_end_bound = reach + RESULT_BEATS + STATUS_LAG_CYCLES;
+      note($sformatf("first result beat %0d core cycles after the last weight beat, steps must end %0d after a dip",
+                     reach, dip_end_bound));
+
+      // Each dip costs a power cycle, so by default the sweep takes every ninth cycle, which still puts
+      // eight dips into the merge's 72 cycles. +dip_stride=1 sweeps every cycle.
+      void'($value$plusargs("dip_stride=%d", stride));
+      if (stride < 1) begin
+        fail($sformatf("dip_stride %0d", stride));
+        finish_run();
+      end
+      for (int offset = -GOOD_DIP_LEAD; offset <= reach + GOOD_DIP_TRAIL; offset += stride) begin
+        good_dip_step(offset);
+      end
+`ifndef GOOD_PULSE_LANE7
+      if (dip_completions == 0 || dip_last_aborted < 1) begin
+        fail($sformatf("%0d dips aborted the step up to %0d cycles after the last weight beat, %0d left it whole",
+                       dip_aborts, dip_last_aborted, dip_completions));
+      end
+`endif
+      note($sformatf({"power-good dips every %0d cycles from %0d to %0d after the last weight beat: %0d aborted up to %0d, ",
+                      "%0d whole from %0d, idle at most %0d cycles after a dip"}, stride, -GOOD_DIP_LEAD,
+                     reach + GOOD_DIP_TRAIL, dip_aborts, dip_last_aborted, dip_completions, dip_first_completed,
+                     dip_end_latest));
+      reg_expect(REG_ERROR, 32'h0, "no error after the clean steps");
+      check_counts("power-good dips");
+    endtask
+
     // Early and missing hs_tlast
 
     task test_tlast();
@@ -2093,6 +2315,8 @@ module lmh_top_tb;
         test_cases("dominant");
       end else if (test_name == "registers") begin
         test_registers();
+      end else if (test_name == "power_good_pulse") begin
+        test_power_good_pulse();
       end else if (test_name == "ties_nonfinite") begin
         test_ties_nonfinite();
       end else begin
