@@ -2261,6 +2261,52 @@ module lmh_top_tb;
       note("POWER_UP during a power-down waits for the minimum off time");
     endtask
 
+    // START with an illegal H while a step runs sets CONFIG and BUSY, and the step keeps its own H
+
+    task test_start_faults();
+      logic [31:0] status;
+      logic [31:0] steps;
+      load_case(0, "ranks", 0);
+      load_case(1, "one_row", 0);
+      reg_read(REG_STEP_COUNT, steps);
+      configure(0);
+      offer_step(0, SHAPE_NORMAL, 1'b1);
+      w_budget = case_w_beats[0] / 2;
+      start_step(0, SHAPE_NORMAL);
+      wait_taken(w_committed - case_w_beats[0] / 2, step_limit(0), "step before the faulty START");
+      reg_read(REG_STATUS, status);
+      if ((status & (ST_BUSY | ST_PHASE)) != (ST_BUSY | phase_bits(STEP_COMPUTE))) begin
+        fail($sformatf("STATUS %08h with half the weights taken, BUSY in compute expected", status));
+      end
+
+      reg_write(REG_HIDDEN, 32'd100);
+      reg_write(REG_CTRL, CMD_START);
+      reg_expect(REG_ERROR, ERR_CONFIG | ERR_BUSY, "START with H 100 while busy");
+      wait_fabric(40);
+      reg_expect(REG_ERROR, ERR_CONFIG | ERR_BUSY, "START with H 100 while busy, 40 fabric cycles later");
+      reg_expect(REG_HIDDEN, 32'd100, "HIDDEN written while busy");
+      reg_read(REG_STATUS, status);
+      if ((status & ST_BUSY) == 32'h0) begin
+        fail($sformatf("STATUS %08h after the rejected START, the held step must still be busy", status));
+      end
+
+      w_budget = -1;
+      wait_packets(res_packets + 1, step_limit(0), "step across the faulty START");
+      wait_idle("step across the faulty START");
+      check_counts("faulty START while busy");
+      reg_expect(REG_STEP_COUNT, steps + 1, "STEP_COUNT after the step across the faulty START");
+      expect_error_bits(ERR_CONFIG | ERR_BUSY, "START with H 100 while busy, after the step");
+      reg_expect(REG_ERROR, 32'h0, "ERROR cleared");
+      reg_read(REG_STATUS, status);
+      if ((status & (ST_BUSY | ST_EMIT | ST_PHASE)) != 32'h0) begin
+        fail($sformatf("STATUS %08h after ERROR was cleared, idle expected", status));
+      end
+      run_step(1);
+      reg_expect(REG_ERROR, 32'h0, "legal step after the faulty START");
+      check_counts("after the faulty START");
+      note("START with H 100 while busy: ERROR CONFIG and BUSY, the running step completes with its own H");
+    endtask
+
     // Steps from the model that need nothing but matching results
 
     task test_cases(input string name);
@@ -2315,6 +2361,9 @@ module lmh_top_tb;
         test_cases("dominant");
       end else if (test_name == "registers") begin
         test_registers();
+        test_start_faults();
+      end else if (test_name == "start_faults") begin
+        test_start_faults();
       end else if (test_name == "power_good_pulse") begin
         test_power_good_pulse();
       end else if (test_name == "ties_nonfinite") begin
