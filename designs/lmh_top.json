@@ -79,9 +79,9 @@
    "+test=resets",
    "+test=power_states",
    "+test=power_loss",
+   "+test=power_good_pulse",
    "+test=tlast",
    "+test=backpressure",
-   "+test=scales",
    "+test=one_row",
    "+test=rising",
    "+test=two_steps",

@@ -2352,6 +2352,7 @@ module lmh_top_tb;
       end else if (test_name == "one_row") begin
         test_cases("one_row");
         test_cases("ln_entries");
+        test_cases("scales");
       end else if (test_name == "rising") begin
         test_cases("rising");
         test_cases("ranks");
