@@ -2266,6 +2266,8 @@ module lmh_top_tb;
     task test_start_faults();
       logic [31:0] status;
       logic [31:0] steps;
+      int errors_before;
+      errors_before = errors;
       load_case(0, "ranks", 0);
       load_case(1, "one_row", 0);
       reg_read(REG_STEP_COUNT, steps);
@@ -2304,7 +2306,9 @@ module lmh_top_tb;
       run_step(1);
       reg_expect(REG_ERROR, 32'h0, "legal step after the faulty START");
       check_counts("after the faulty START");
-      note("START with H 100 while busy: ERROR CONFIG and BUSY, the running step completes with its own H");
+      if (errors == errors_before) begin
+        note("START with H 100 while busy: ERROR CONFIG and BUSY, the running step completes with its own H");
+      end
     endtask
 
     // Steps from the model that need nothing but matching results
