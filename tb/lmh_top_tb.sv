@@ -1973,10 +1973,10 @@ module lmh_top_tb;
                        dip_aborts, dip_last_aborted, dip_completions));
       end
 `endif
-      note($sformatf({"power-good dips every %0d cycles from %0d to %0d after the last weight beat: %0d aborted up to %0d, ",
-                      "%0d whole from %0d, idle at most %0d cycles after a dip"}, stride, -GOOD_DIP_LEAD,
-                     reach + GOOD_DIP_TRAIL, dip_aborts, dip_last_aborted, dip_completions, dip_first_completed,
-                     dip_end_latest));
+      note({$sformatf("power-good dips every %0d cycles from %0d to %0d after the last weight beat: ", stride,
+                      -GOOD_DIP_LEAD, reach + GOOD_DIP_TRAIL),
+            $sformatf("%0d aborted up to %0d, %0d whole from %0d, idle at most %0d cycles after a dip", dip_aborts,
+                      dip_last_aborted, dip_completions, dip_first_completed, dip_end_latest)});
       reg_expect(REG_ERROR, 32'h0, "no error after the clean steps");
       check_counts("power-good dips");
     endtask
