@@ -262,12 +262,12 @@ $(TOP)/outline.mk: $(LANE_VIEWS)/lmh_lane.lef flow/top/outline.tcl
 	  || { tail -5 $(TOP)/outline.log; rm -f $@; exit 1; }
 	@grep Outline: $(TOP)/outline.log
 
-# Base of the layout (flow/top/base/README.rst): the top synthesized with the power sequencer, weight
-# spine and register block of release 1.2, whose layout the final stage's ECO then changes to the
-# current RTL (flow/top/eco_function.tcl). Sign-off proves the result against the synthesis above and
-# against the RTL.
+# Base of the layout (flow/top/base/README.rst): the top synthesized with four modules as release 1.2
+# has them, whose layout the final stage's ECO then changes to the current RTL
+# (flow/top/eco_function.tcl). Sign-off proves the result against the synthesis above and against the
+# RTL.
 TOP_BASE = $(TOP)/base
-TOP_BASE_MODULES = lmh_power_seq lmh_weight_spine lmh_ahb_regs
+TOP_BASE_MODULES = lmh_top lmh_power_seq lmh_weight_spine lmh_ahb_regs
 TOP_BASE_NETLIST = $(TOP_BASE)/lmh_top.v
 
 $(TOP_BASE)/files.f: $(TOP)/synth/files.f FORCE
