@@ -71,7 +71,7 @@ from = ["u_status_crossing.bundle_levels", "u_status_crossing.bundle_events"]
 to = ["u_status_crossing.levels", "u_status_crossing.events"]
 reason = "the status words are held from request to acknowledge and taken once the synchronized request rises (four-phase handshake)"
 
-# The final stage's ECO (the sequencer's change, clock edits and timing repair) on the routed database;
+# The final stage's ECO (the RTL's changes since the base, clock edits and timing repair) on the routed database;
 # its repair moves a few hold buffers aside, so placement is not held
 [frozen]
 start = "build/top/orfs/results/asap7/lmh_top/base/5_route.def"
@@ -98,13 +98,13 @@ scheme = "other"
 from = ["pwr_lane_good"]
 to = ["u_result_unit.input_data", "u_result_unit.input_first", "u_result_unit.input_valid",
       "u_weight_spine.final_stage", "u_weight_spine.nonfinite_stage"]
-reason = "in functional mode scan_mode is 0 and the clamps follow the clamp register, whose power-good input passes the spine's synchronizers; the raw pin drives the clamps only in scan mode"
+reason = "in functional mode scan_mode is 0 and the clamps follow the clamp register, whose power-good input is the sequencer's synchronized copy one register later; the raw pin drives the clamps only in scan mode"
 
 # Asynchronous inputs that the specification names
 [[crossing]]
 scheme = "synchroniser"
 from = ["pwr_lane_good"]
-reason = "the regulator's power-good is an outside pin, synchronized in the core and fabric domains"
+reason = "the regulator's power-good is an outside pin, synchronized once, in the core domain; the sequencer and every lane's clamp read that copy"
 
 # AHB-Lite inputs that the register block ignores
 [[allow]]

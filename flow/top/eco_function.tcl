@@ -1,13 +1,15 @@
-# Functional ECO of the power sequencer on the routed top, sourced by eco.tcl inside its routed edits,
-# which place the new cells and route the changed nets.
+# Functional ECO of the routed top, sourced by eco.tcl inside its routed edits, which place the new
+# cells and route the changed nets. It makes the RTL's changes since the base netlist (flow/top/base),
+# the synthesis of the top with the power sequencer, weight spine and register block of release 1.2.
+# A new synthesis of the RTL, placed and routed anew, gives another layout, which missed setup by
+# 70.7 ps at global route (the sequencer fix trial), so the changes are made here on the released
+# layout. The result is proved against the new synthesis by sign-off's equivalence and against the
+# RTL by its rtl check. The flow sources this inside a procedure, so the names that the procedures
+# share are global.
 #
-# The top's layout is built from its base netlist (flow/top/base), the synthesis of the top with the
-# power sequencer of release 1.2. Since then lmh_power_seq takes UP_WAIT with power-good high and the
-# lanes no longer wanted (go_down) straight to DOWN_WAIT, where the base goes to UP_RESET. A new
-# synthesis of that RTL, placed and routed anew, gave a different layout that missed setup by 70.7 ps
-# at global route (the sequencer fix trial), so the change is made here on the released layout.
-#
-# In the RTL every register that the change reaches reads state_next:
+# 1. Power sequencer. lmh_power_seq takes UP_WAIT with power-good high and the lanes no longer wanted
+# (go_down) straight to DOWN_WAIT, where the base goes to UP_RESET. In the RTL every register that the
+# change reaches reads state_next:
 #   state             DOWN_WAIT (4'b1000) in place of UP_RESET
 #   count, count_zero the count of DOWN_WAIT (0, zero flag 1) in place of UP_RESET's 15
 #   request           0, since DOWN_WAIT is not among the requesting states
@@ -21,9 +23,7 @@
 # DOWN_WAIT, count to 0 and count_zero to 1. Every input of turn is a register's output; the registers
 # have only QN, so state == UP_WAIT is QN[3:1] all high and QN[0] low.
 #
-# The result is proved against the new synthesis by sign-off's equivalence and against the RTL by its
-# rtl check; runs/sequencer-eco.rst has the record. The flow sources this inside a procedure, so the
-# names that the procedures share are global.
+# 2. Lane clamps' power-good (section below). 3. ERROR.CONFIG with BUSY (at the end).
 
 set ::function_eco_registers {
   state0 {u_power_seq.state[0]$_SDFF_PP0_}
@@ -111,3 +111,98 @@ foreach {key kind} {state0 and state1 and state2 and state3 or count0 and count1
   puts "Function ECO: [dict get $::function_eco_registers $key]/D now [get_full_name $out], $kind of [get_full_name $base]"
 }
 puts "Function ECO: $function_eco_count cells added in the power sequencer's next state"
+
+# 2. Lane clamps' power-good. The base synchronizes pwr_lane_good in each lane's spine stage
+# (g_lane[i].u_good_sync: stage1, then q, whose QN feeds the clamp register). The RTL has one register
+# a lane, good_stage[i], loaded from the sequencer's synchronizer u_power_good_sync.q. In the base, q's
+# D is an inverter of stage1's QN; that inverter now takes u_power_good_sync.q's QN instead, so q holds
+# the sequencer's power-good one cycle later and is renamed good_stage[i] as the new synthesis names it.
+# stage1 goes, and the scan chain that ran through it closes over the gap: the flop that read its QN
+# as scan input reads stage1's own scan input instead.
+
+proc function_eco_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "function ECO: no instance $name" }
+  return $inst
+}
+
+proc function_eco_iterm_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "function ECO: [$inst getName]/$pin has no net" }
+  return [$iterm getNet]
+}
+
+set sequencer_good [function_eco_iterm_net [function_eco_inst {u_power_good_sync.q$_DFF_P_}] QN]
+set removed 0
+for {set lane 0} {$lane < 8} {incr lane} {
+  set first [function_eco_inst "u_weight_spine.g_lane\[$lane\].u_good_sync.stage1\$_DFF_P_"]
+  set second [function_eco_inst "u_weight_spine.g_lane\[$lane\].u_good_sync.q\$_DFF_P_"]
+  set first_out [function_eco_iterm_net $first QN]
+  set scan_in [function_eco_iterm_net $first SI]
+
+  # The inverter ahead of the second flop's D, fed by the first flop alone
+  set inverter [[[function_eco_iterm_net $second D] getFirstOutput] getInst]
+  if {![string match INVx* [[$inverter getMaster] getName]] || [function_eco_iterm_net $inverter A] ne $first_out} {
+    error "function ECO: lane $lane: [$second getName]/D is not an inverter of [$first getName]/QN"
+  }
+  set inverter_a [get_pins [list "[$inverter getName]/A"]]
+  disconnect_pin [get_nets [list [$first_out getName]]] $inverter_a
+  connect_pin [get_nets [list [$sequencer_good getName]]] $inverter_a
+
+  # Scan chain over the gap; the first flop's output must then be free
+  foreach iterm [$first_out getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    if {[[$iterm getMTerm] getName] ne "SI"} {
+      error "function ECO: lane $lane: [$first getName]/QN still drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set pin [get_pins [list "[[$iterm getInst] getName]/SI"]]
+    disconnect_pin [get_nets [list [$first_out getName]]] $pin
+    connect_pin [get_nets [list [$scan_in getName]]] $pin
+  }
+  set first_name [$first getName]
+  set first_out_name [$first_out getName]
+  delete_instance [get_cells [list $first_name]]
+  delete_net [get_nets [list $first_out_name]]
+  incr removed
+
+  # Names in the database keep the netlist's escaped brackets
+  set new_name [string map [list "\[" "\\\[" "\]" "\\\]"] "u_weight_spine.good_stage\[$lane\]\$_DFF_P_"]
+  $second rename $new_name
+  puts "Function ECO: lane $lane: $new_name from [$sequencer_good getName] through [$inverter getName], $first_name removed"
+}
+puts "Function ECO: $removed synchronizer flops removed from the lane stages"
+
+# 3. ERROR.CONFIG with BUSY. new_errors[2] is ctrl_start & !config_ok; the base has ctrl_start & !busy &
+# !config_ok, an AND5 whose E input is !busy (levels[2:0] zero and busy_flag low, from their QN), on
+# the set input (B2) of error_bits[2]'s AO32. An AND4 of its other four inputs takes its place.
+
+set error_flop [function_eco_inst {u_regs.error_bits[2]$_SDFF_PP0_}]
+set error_gate [[[function_eco_iterm_net $error_flop D] getFirstOutput] getInst]
+if {![string match AO32x* [[$error_gate getMaster] getName]]} { error "function ECO: error_bits\[2\]/D is not an AO32" }
+set set_term [[[function_eco_iterm_net $error_gate B2] getFirstOutput] getInst]
+if {![string match AND5x* [[$set_term getMaster] getName]]} { error "function ECO: the set input of error_bits\[2\] is not an AND5" }
+set not_busy [[[function_eco_iterm_net $set_term E] getFirstOutput] getInst]
+set not_busy_inputs {}
+foreach iterm [$not_busy getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    lappend not_busy_inputs [string map {"\\" ""} [[[[$iterm getNet] getFirstOutput] getInst] getName]]
+  }
+}
+if {[lsort $not_busy_inputs] ne [lsort [list {u_regs.busy_flag$_SDFFE_PP0P_} {u_status_crossing.levels[0]$_SDFFE_PP0P_} \
+                                              {u_status_crossing.levels[1]$_SDFFE_PP0P_} {u_status_crossing.levels[2]$_SDFFE_PP0P_}]]} {
+  error "function ECO: input E of [$set_term getName] is not !busy: $not_busy_inputs"
+}
+
+set set_name [$set_term getName]
+set set_out [function_eco_iterm_net $set_term Y]
+set set_inputs {}
+foreach pin {A B C D} { lappend set_inputs $pin [get_nets [list [[function_eco_iterm_net $set_term $pin] getName]]] }
+set set_location [$set_term getLocation]
+set dbu [[ord::get_db_block] getDefUnits]
+delete_instance [get_cells [list $set_name]]
+make_instance function_eco_config_error AND4x1_ASAP7_75t_R
+place_inst -name function_eco_config_error -status PLACED \
+  -location [list [expr {[lindex $set_location 0] / double($dbu)}] [expr {[lindex $set_location 1] / double($dbu)}]]
+foreach {pin net} $set_inputs { connect_pin $net [get_pins [list "function_eco_config_error/$pin"]] }
+connect_pin [get_nets [list [$set_out getName]]] [get_pins function_eco_config_error/Y]
+puts "Function ECO: [$set_out getName] of error_bits\[2\] now AND4 function_eco_config_error in place of AND5 $set_name, without !busy"
