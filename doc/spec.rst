@@ -422,8 +422,10 @@ waits for them to be off and then powers them up. The lanes also power down
 after PWR_IDLE x 256 idle core cycles.
 
 If ``pwr_lane_good`` falls while the lanes are on, the clamps close within
-four core cycles of the pin (two synchronizer flops and the clamp-enable
-register). A step that has not ended its merge ends with POWER_LOSS, and the
+four core cycles of the pin (the sequencer's two synchronizer flops, one
+register in each lane's spine stage and the clamp register). The pin is
+synchronized only there, so a pulse that closes a clamp is always seen by
+the sequencer as a loss. A step that has not ended its merge ends with POWER_LOSS, and the
 sequence continues as a power-down. A fall during power-up, while the
 clamps are still closed, only turns the sequence into a power-down, after
 which a waiting step powers the lanes up again. A power-up that is no longer
