@@ -653,7 +653,8 @@ Requests that meet
        its START carried, and the next START uses the new ones.
    * - START while BUSY is 1 (pending, power wait, load, compute, merge,
        discard)
-     - Ignored, ERROR.BUSY. The running step is unaffected.
+     - Ignored, ERROR.BUSY, and ERROR.CONFIG as well if HIDDEN or ROWS is
+       illegal. The running step is unaffected.
    * - START while only EMIT is 1
      - Accepted. The new step loads and computes while the results are
        sent, and its merge waits until the previous step's last result beat
