@@ -165,7 +165,10 @@ into a power-down.
 
 Once raised, ``pwr_lane_req`` stays high until ``pwr_lane_good`` has risen,
 even when the power-up is cancelled, so the regulator must answer every
-request. ``pwr_lane_good`` must not rise while ``pwr_lane_req`` is low.
+request. The exception is a core reset, which lowers the request at once,
+even before ``pwr_lane_good`` has risen, so the request may then have lasted
+a single fabric cycle. The regulator must then drop the request without
+raising ``pwr_lane_good``. ``pwr_lane_good`` must not rise while ``pwr_lane_req`` is low.
 ``pwr_lane_req`` holds its value through a fabric reset, and a core reset
 closes the clamps before it lowers the request. Its register has no reset,
 so from power-on of ``VDD`` until ``core_rst_n`` has been asserted

@@ -237,7 +237,7 @@ logic entering reset is lost, along with the step it belongs to.
      - 1 while no transfer is captured, 0 for a captured transfer
    * - ``ahb_hresp``, ``ahb_hrdata``
      - unaffected
-     - 0
+     - ``ahb_hresp`` 0, and ``ahb_hrdata`` 0 while no read is held
    * - ``irq``
      - unaffected
      - 0
@@ -272,12 +272,13 @@ element e of the beat at ``hs_tdata[8e+7:8e]``. At H = 4,096 that is 512
 beats of 128 per head.
 
 The top splits each beat into two chain words, one a cycle, so ``hs_tready``
-is high at most every other cycle while the packet is being loaded, and the
+is low for one cycle after each beat it takes, in the load phase and in an
+error discard. Beats are therefore taken at most every other cycle, and the
 load takes at least H / 4 cycles. ``hs_tready`` is high only while a step's
 packet is open. The packet opens when the step starts in the core and closes
 with its first accepted beat that has ``hs_tlast``, early or not.
-``hs_tready`` is high in the load phase and in an error discard, in which it
-is high every cycle. A beat offered at any other time waits.
+``hs_tready`` is high in the load phase and in an error discard. A beat
+offered at any other time waits.
 
 Weight stream
 ~~~~~~~~~~~~~
@@ -315,9 +316,10 @@ of lane 2q' + 1.
      - lane 7
 
 ``w_ready`` is driven by the step sequencer alone. It is high in the compute
-phase, every cycle with ``LANE_WEIGHTS`` = 8 and at most every other cycle
-with ``LANE_WEIGHTS`` = 4, until the step's rows x H / 8 beats have been
-taken, and every cycle in an error discard. It is low at all other times, so
+phase until the step's rows x H / 8 beats have been taken, every cycle with
+``LANE_WEIGHTS`` = 8. With ``LANE_WEIGHTS`` = 4 it is low for one cycle after
+each beat it takes, so beats are taken at most every other cycle. In an
+error discard it is high every cycle. It is low at all other times, so
 no beat beyond a step's count is ever taken. With ``w_valid`` high every
 cycle and ``LANE_WEIGHTS`` = 8, a step's compute phase takes one beat a cycle
 with no gap.
@@ -497,12 +499,12 @@ fabric cycles old, except BUSY, which the fabric side sets itself.
    * - BUSY
      - 1 from the completion of an accepted START write until the core
        reports that the step's merge has ended or that the step has ended
-       with an error
+       with an error. BUSY also reads 1 while PHASE is not 0.
    * - EMIT
      - 1 while the result unit holds results that are not yet all sent
    * - PHASE
-     - 0 idle, 1 power wait, 2 load, 3 compute, 4 merge (from the last
-       weight beat to the end of the merge), 5 discard
+     - 0 idle, 1 power wait, 2 load, 3 compute (until every lane has
+       finished its rows), 4 merge (to the end of the merge), 5 discard
    * - POWER
      - 0 off, 1 powering up, 2 on, 3 powering down
    * - CORE_RESET
@@ -539,8 +541,9 @@ cycle as a write that clears it leaves the bit set.
    * - COMMAND
      - CTRL was written with more than one of bits 2:0 set
    * - NONFINITE
-     - a step met a non-finite logit (the step still completes), set no
-       later than that step's IRQ_STATUS.DONE
+     - a step met a non-finite logit (the step still completes), set when
+       the step's compute ends and no later than its IRQ_STATUS.DONE. A step
+       aborted before then does not set it.
 
 IRQ_STATUS.DONE is set when a step's last result beat has been sent and is
 cleared by writing 1 to it, and a new DONE in the same cycle as the write
@@ -605,15 +608,15 @@ a beat other than the packet's last expected beat, or a missing one on that
 beat. The step is aborted and its remaining beats are discarded, so the next
 step starts on its own first beat:
 
-* Its hidden-state packet, if still open, is accepted every cycle and
+* Its hidden-state packet, if still open, is accepted at the load's rate and
   discarded up to and including its first beat with ``hs_tlast``. An early
   ``hs_tlast`` has already closed it, and a missing one leaves it open.
 * Weight beats are accepted every cycle and discarded until the step has
   taken rows x H / 8 of them in all, counting those taken before the error.
 
-PHASE reads 5 during the discard. When both are done the ERROR bit is set,
-BUSY clears, and the step sends no result. A discard waits as long as the
-partner takes to send the beats.
+The ERROR bit is set when the error is found. PHASE reads 5 during the
+discard, and when both are done BUSY clears and the step sends no result. A
+discard waits as long as the partner takes to send the beats.
 
 Power at the ports
 ------------------
@@ -630,7 +633,9 @@ PWR_IDLE x 256 consecutive core cycles with no step pending, running or
 emitting (the request falls within 64 core cycles after that count is
 reached). A PWR_IDLE write takes effect when it reaches the core. The
 outcome of lowering it below the idle time already counted is not
-specified, so tests write it while the lanes are off or a step runs.
+specified, so tests write it while the lanes are off or a step runs. A
+PWR_OFF_MIN write takes effect when it reaches the core, also on an off time
+already being counted.
 
 If ``pwr_lane_good`` falls while the lanes are on, the lanes' outputs are
 clamped within four core cycles of the pin, ERROR.POWER_LOSS is set, a step
@@ -677,12 +682,16 @@ Requests that meet
        accepted in the meantime keeps it held.
    * - POWER_UP after a POWER_DOWN that is being held
      - The later command wins, and the lanes stay on.
-   * - POWER_UP while on or powering up, POWER_DOWN while off or powering
-       down
+   * - POWER_UP while on or powering up, POWER_DOWN while off, or while
+       powering down with neither a POWER_UP nor a step waiting
      - Nothing.
    * - POWER_UP while powering down
      - The power-down completes, including the minimum off time, then the
        lanes power up.
+   * - POWER_DOWN while powering down with a POWER_UP waiting
+     - The POWER_UP is cancelled and the lanes stay off.
+   * - POWER_DOWN while powering down with a step waiting for power
+     - Held until the step has finished, then the lanes power down.
    * - POWER_DOWN while powering up with no step pending
      - The power-up stops where it stands and the lanes power down with
        their clamps closed, with the full off condition. A request that is
@@ -696,9 +705,14 @@ Requests that meet
    * - An access to CTRL, PWR_IDLE, PWR_OFF_MIN, STEP_COUNT or CYCLE_COUNT
        while STATUS.CORE_RESET is 1, judged in its address phase
      - ERROR response, no effect. Other registers answer normally.
-   * - Any AHB transfer in the first cycle after ``core_rst_n`` rises
+   * - A CTRL, PWR_IDLE or PWR_OFF_MIN write held by wait states when
+       CORE_RESET rises
+     - ERROR response, no effect.
+   * - Any AHB transfer whose address phase is sampled at the first rising
+       edge of ``fabric_clk`` after ``core_rst_n`` rises
      - To a core register, ERROR response, because CORE_RESET is still 1.
-       To any other register, normal.
+       To any other register, normal. A later transfer follows the
+       CORE_RESET rule above.
    * - Any AHB transfer during a fabric reset or in the first cycle after
        ``fabric_rst_n`` rises
      - Captured, held with wait states until the fabric logic has left

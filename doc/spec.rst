@@ -771,8 +771,8 @@ the whole rate of a 64-bit HBM3E channel at 9.6 Gb/s a pin.
      - Cycles
      - At H = 4,096, 1,024 rows, W = 8
    * - Load
-     - H / 4 chain words + 2 x 8 through the chain
-     - 1,040
+     - H / 4 + 22, from the first ``hs_tready`` to the first ``w_ready``
+     - 1,046
    * - Compute
      - rows x H / W
      - 524,288
@@ -784,11 +784,13 @@ the whole rate of a 64-bit HBM3E channel at 9.6 Gb/s a pin.
      - 72
    * - Emit
      - ln, subtraction and 36 beats
-     - under 60 (estimate)
+     - about 110, of which about 75 before the first beat (top testbench,
+       power-good dip sweep at H = 256)
 
-The total is about 525,560 cycles, or 438 us, of which compute is 99.8%.
+The total is about 525,620 cycles, or 438 us, of which compute is 99.7%.
 At W = 4 compute doubles to 1,048,576 cycles. The shortest step (H = 256,
-one row) is 32 cycles of compute and under 350 in all.
+one row, lanes on, every stream at full rate) is 32 cycles of compute and
+reads CYCLE_COUNT 356 at W = 8 and 388 at W = 4.
 
 Timing
 ~~~~~~
