@@ -746,14 +746,15 @@ it reads the lane's own netlist and parasitics.
 Open items
 ----------
 
-Release 1.3 is commit ``8568724``, built and judged by one
+Release 1.4 is commit ``7742208``, built and judged by one
 ``make signoff`` from a clean checkout (release record in ``runs/``). Its
-layout is that of releases 1.1 and 1.2, with the power sequencer's later
-fix made as an ECO of 16 gates in the top's final stage. Both
-levels give SIGNOFF PASS in that run: the lane (lane sign-off 13) and the
-top with its eight lanes (top sign-off 8: DRC, LVS, clocks, electrical,
-slack, IR and every other check; static drop 0.81%, 1.18% and 1.05% of ``VDD``, ``VDD_LANE`` and ``VSS`` against 1.8%). The engine is
-not signed off, because these items are open:
+layout is that of releases 1.1 to 1.3, with the RTL's changes since
+release 1.2 made as an ECO in the top's final stage. Both levels give
+SIGNOFF PASS in that run: the lane (lane sign-off 15) and the top with its
+eight lanes (top sign-off 10: DRC, LVS, clocks, electrical, slack, IR,
+the frozen layout and every other check, with static drops of 0.81%,
+1.18% and 1.05% on ``VDD``, ``VDD_LANE`` and ``VSS`` against 1.8%). The
+engine is not signed off, because these items are open:
 
 .. list-table::
    :header-rows: 1
@@ -762,21 +763,22 @@ not signed off, because these items are open:
    * - Item
      - Figure
    * - Flat timing of the top with its eight lanes
-     - functional setup at SS -21.1 ps on the weight and hidden-state
-       inputs (-4,197 ps in all); every other mode and corner meets it.
+     - functional setup at SS -18.7 ps on the weight and hidden-state
+       inputs (-3,401 ps in all). Every other mode and corner meets it.
        The lanes' registers are clocked 54 ps (SS) and 43 ps (FF) after
        the top's, and the lanes at the row's ends cannot be clocked
        earlier. The chip should count the top's port budgets from the
        top's own registers, as sign-off does
    * - The top's cell count
-     - 34,435 routed, 2,435 over the plan of 32,000, most of the
+     - 34,415 routed, 2,415 over the plan of 32,000, most of the
        excess in hold cells
    * - Hand-off views
      - the top's LEF and the parasitics have no check of their own
    * - Mutants
-     - lane 102 and top 109 survive the testbenches. Both are proved
-       equivalent under the interface's frame and start rules, and
-       change an output only after inputs that those rules exclude
+     - lane 102 survives the testbenches, and so did top 109 up to
+       release 1.3. Both are proved equivalent under the interface's
+       frame and start rules, and change an output only after inputs that
+       those rules exclude
 
 The README and ``signoff/pending`` carry the same list as the runs move on;
 ``signoff/pending`` holds the project's one miss, flat timing, since no

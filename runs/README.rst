@@ -90,6 +90,9 @@ lane sign-off 13         SIGNOFF PASS    +24.4     0          +8.7      0       
 top sign-off 8           SIGNOFF PASS    +29.7     0          +4.5      0         0        155,641     `Release record 1.3`_
 lane sign-off 14         SIGNOFF PASS    +24.4     0          +8.7      0         0        18,848 die  `Release record 1.3`_
 top sign-off 9           SIGNOFF PASS    +29.7     0          +4.5      0         0        155,641     `Release record 1.3`_
+top power-good ECO       ECO (flow)      +22.3     0          +13.1     0         not run  155,636     `Power-good ECO`_
+lane sign-off 15         SIGNOFF PASS    +24.4     0          +8.7      0         0        18,848 die  `Release record 1.4`_
+top sign-off 10          SIGNOFF PASS    +34.4     0          +4.5      0         0        155,636     `Release record 1.4`_
 =======================  ==============  ========  =========  ========  ========  =======  ==========  ==================
 
 Clock-tree and global-route rows at the top give the flow's own timing on estimated parasitics, with
@@ -144,9 +147,14 @@ layout is release 1.2's below the ECO of the final stage, and its final DEFs equ
 Lane sign-off 14 and top sign-off 9 are a whole ``make signoff`` of ``8d76ffd``, after release 1.3,
 which adds the top's frozen table and builds the same layouts.
 
+The top power-good ECO is the final stage on the base rebuilt from ``379baf6``, whose ECO also makes
+the lanes' power-good and CONFIG changes (``power-good-eco.rst``). Lane sign-off 15 and top sign-off
+10 are the release run of release 1.4 on a clean checkout of ``7742208`` (``release-1.4.rst``), with
+``--record``; below the ECO its layout is that of releases 1.1 to 1.3.
+
 The IR maps ``ir_lmh_top_VDD.png``, ``ir_lmh_top_VDD_LANE.png``, ``ir_lmh_top_VSS.png``,
-``ir_lmh_lane_VDD.png`` and ``ir_lmh_lane_VSS.png`` were drawn by ``make ir-maps`` in the release run of release 1.3, from top sign-off 8 and lane
-sign-off 13 (``8568724``); those named ``_route8`` by ``make ir-maps`` in the release run of release
+``ir_lmh_lane_VDD.png`` and ``ir_lmh_lane_VSS.png`` were drawn by ``make ir-maps`` in the release run of
+release 1.4, from top sign-off 10 and lane sign-off 15 (``7742208``); those named ``_route8`` by ``make ir-maps`` in the release run of release
 1.0, from top sign-off 4 and lane sign-off 8 (``cd584ec``); those named ``_route7h`` by ``scripts/ir_map.py``
 from the IR run of top route 7h (``42035f6``) and lane sign-off 7 (``677258f``), and those named
 ``_route5`` from top sign-off 3 (``20a5db4``).
@@ -177,3 +185,5 @@ count as macros.
 .. _Sequencer fix trial: sequencer-fix-trial.rst
 .. _Sequencer ECO: sequencer-eco.rst
 .. _Release record 1.3: release-1.3.rst
+.. _Power-good ECO: power-good-eco.rst
+.. _Release record 1.4: release-1.4.rst

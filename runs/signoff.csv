@@ -19,16 +19,16 @@ lmh_top,bench_compute_end_ns,28062
 lmh_top,bench_compute_start_ns,735
 lmh_top,bench_step_cycles,33285
 lmh_top,bench_weight_rate_pct,100
-lmh_top,cell_area_um2,4631.51
+lmh_top,cell_area_um2,4626.32
 lmh_top,core_area_um2,244083
 lmh_top,die_area_um2,247976
-lmh_top,excepted_endpoints,1129
+lmh_top,excepted_endpoints,1097
 lmh_top,exceptions,28
-lmh_top,hold_slack_ns,0.004481
+lmh_top,hold_slack_ns,0.004449
 lmh_top,max_delays_ns,0.833
 lmh_top,period_ns,0.833
-lmh_top,power_mw,428.272
-lmh_top,setup_slack_ns,0.029685
-lmh_top,synth_cells,20231
-lmh_top,timed_endpoints,38654
-lmh_top,wire_length_um,544561
+lmh_top,power_mw,428.24
+lmh_top,setup_slack_ns,0.034386
+lmh_top,synth_cells,20245
+lmh_top,timed_endpoints,38606
+lmh_top,wire_length_um,544576

@@ -7,58 +7,56 @@ returns for each head the eight best tokens with their log-probabilities and the
 An always-on top (`lmh_top`) drives eight copies of one hardened lane partition (`lmh_lane`) on an
 externally switched rail.
 
-![The routed top, route 9c of releases 1.1 to 1.3: eight lanes in a row and the band of the top's own rows above them](runs/lmh_top_route9c.png)
+![The routed top, route 9c of releases 1.1 to 1.4: eight lanes in a row and the band of the top's own rows above them](runs/lmh_top_route9c.png)
 
-**Release 1.3** is commit `8568724`, built and judged by one `make signoff` from a clean checkout in
-1 h 42 min (`runs/release-1.3.rst`). Its layout is that of releases 1.1 (`abada84`) and 1.2 (`1c2908e`),
-with the power sequencer's later fix made by the top's final stage as an ECO of 16 gates
-(`runs/sequencer-eco.rst`); the picture, drawn from release 1.1, shows it at this scale. Releases
-1.0 to 1.2 (`runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.2.rst`) are superseded.
-An earlier release run, of `6fa63bf`, failed the top's clock checks (`runs/release-run-6fa63bf.rst`),
-which the ECO's clock edits of top route 9c mend. Since release 1.3, main adds records and a frozen
-table in the top's sign-off configuration that compares the final layout with the routed one; it
-passed on the release's layout with `--only frozen`, and in a whole `make signoff` of `8d76ffd`
-(lane sign-off 14 and top sign-off 9, SIGNOFF PASS at both, every project check but flat timing
-passing; `runs/release-1.3.rst`).
+**Release 1.4** is commit `7742208`, built and judged by one `make signoff` from a clean checkout in
+1 h 51 min (`runs/release-1.4.rst`). Its layout is that of releases 1.1 (`abada84`) to 1.3
+(`8568724`), with the RTL's changes since release 1.2 made by the top's final stage as an ECO: the
+power sequencer's (`runs/sequencer-eco.rst`), and the lanes' clamps reading the sequencer's
+synchronized power-good and ERROR.CONFIG with BUSY (`runs/power-good-eco.rst`); the picture, drawn
+from release 1.1, shows it at this scale. Releases 1.0 to 1.3 (`runs/release-1.0.rst` to
+`runs/release-1.3.rst`) are superseded. An earlier release run, of `6fa63bf`, failed the top's clock
+checks (`runs/release-run-6fa63bf.rst`), which the ECO's clock edits of top route 9c mend.
 
 **Status.** The engine is not signed off. Both levels give SIGNOFF PASS in the release run: the lane
-(`lmh_lane`, lane sign-off 13) and the top with its eight lanes (`lmh_top`, top sign-off 8, every one
-of its checks from DRC and LVS to slack, clocks and IR). Every project check of `make signoff` passed in
-that run but flat timing of the top with its eight lanes, which misses the functional setup at SS by
-21.1 ps after five attempts. The power-cycle simulation, which cuts three power-ups short, passes on
-the release's netlists (`runs/sim-checks-2.rst`). The RTL was frozen at commit `677258f` and has
-changed once since, in the power sequencer (`910ab76`), for the power-cycle simulation's miss.
-The lane width `LANE_WEIGHTS` is 4 (`runs/lane-width.rst`). Figures below come from the runs named in
-`runs/README.rst`, each with its commit. `signoff/pending` lists the one project check that misses,
-flat timing, with its figure; no check of the sign-off command misses.
+(`lmh_lane`, lane sign-off 15) and the top with its eight lanes (`lmh_top`, top sign-off 10, every one
+of its checks from DRC and LVS to slack, clocks, IR and the frozen layout). Every project check of
+`make signoff` passed in that run but flat timing of the top with its eight lanes, which misses the
+functional setup at SS by 18.7 ps after five attempts. The power-cycle simulation, which cuts three
+power-ups short, passes on the release's netlists. The RTL was frozen at commit `677258f` and has
+changed twice since: in the power sequencer (`910ab76`), for the power-cycle simulation's miss, and in
+the weight spine and register block (`12f169b`), for a power-good pulse that hung a step and a START
+that set one error bit of two. The lane width `LANE_WEIGHTS` is 4 (`runs/lane-width.rst`). Figures
+below come from the runs named in `runs/README.rst`, each with its commit. `signoff/pending` lists the
+one project check that misses, flat timing, with its figure; no check of the sign-off command misses.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, core clock 833 ps | slack >= 0 | lane +24.4 ps; top +29.7 ps | lane sign-off 13; top sign-off 8 |
-| Hold at SS, TT and FF | slack >= 0 | lane +8.7 ps (FF); top +4.48 ps (FF) | lane sign-off 13; top sign-off 8 |
-| Shift mode (10 ns) | slack >= 0 | lane +6.73 ns setup; top +628.3 ps setup, hold as above | lane sign-off 7; top sign-off 8 |
-| Clock arrival of port registers | within 5% of the period of the mean | top, core clock: 38.6 ps at most (SS), against 41.65 ps | top sign-off 8 |
-| Flat timing, top with eight lanes | slack >= 0 | **missed**: func SS setup -21.1 ps (-4,197 ps in all) (`w_data`, `hs_tdata`); every other mode and corner met | release run |
-| SLVT share | at most 32% of cells | lane 2.8%, top 10.9% | lane route 5; release run (`make top-check`) |
-| Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.34%; top `VDD` 0.81%, `VDD_LANE` 1.18%, `VSS` 1.05% (route 5's grid: 1.00%, 4.91%, 4.34%) | lane sign-off 13; top sign-off 8; top sign-off 3 |
+| Setup at SS, core clock 833 ps | slack >= 0 | lane +24.4 ps; top +34.4 ps | lane sign-off 15; top sign-off 10 |
+| Hold at SS, TT and FF | slack >= 0 | lane +8.7 ps (FF); top +4.45 ps (FF) | lane sign-off 15; top sign-off 10 |
+| Shift mode (10 ns) | slack >= 0 | lane +6.72 ns setup; top +628.5 ps setup, hold as above | lane sign-off 15; top sign-off 10 |
+| Clock arrival of port registers | within 5% of the period of the mean | top, core clock: 38.5 ps at most (SS), against 41.65 ps | top sign-off 10 |
+| Flat timing, top with eight lanes | slack >= 0 | **missed**: func SS setup -18.7 ps (-3,401 ps in all) (`w_data`, `hs_tdata`); every other mode and corner met | release run |
+| SLVT share | at most 32% of cells | lane 2.8%, top 11.2% | lane route 5; release run (`make top-check`) |
+| Static IR at 1.25 x peak | at most 3% a rail (lane 0.6%, top 1.8% at peak) | lane 0.34%; top `VDD` 0.81%, `VDD_LANE` 1.18%, `VSS` 1.05% (route 5's grid: 1.00%, 4.91%, 4.34%) | lane sign-off 15; top sign-off 10; top sign-off 3 |
 | Static drop maps | (deliverable) | `runs/ir_lmh_top_VDD_LANE.png`, `runs/ir_lmh_top_VSS.png`, `runs/ir_lmh_top_VDD.png`, `runs/ir_lmh_lane_VDD.png`, `runs/ir_lmh_lane_VSS.png`: worst lane cell of `VDD_LANE` 10.6 mV (1.52%) with both levels added, against 2.4% | `make ir-maps` in the release run |
 | Isolation: cells before a clamp or between two lanes | none | 0 and 0 (route 5: 352 and 198) | release run (`make top-check`) |
-| Lane utilization at RTL freeze | 53% | 53.0% at synthesis, 58.5% routed | lane sign-off 13 |
+| Lane utilization at RTL freeze | 53% | 53.0% at synthesis, 58.5% routed | lane sign-off 15 |
 | Channels between lanes | at most 12 um | 9.97 to 10.01 um | release run (`make top-check`) |
 | Hidden-state chain latency | at most 3 cycles | 2 | lane testbench, latency |
 | Merge latency, by slot | at most 4 cycles | 4 | lane testbench, latency |
 | Weight rate, sustained step | at least 99% of 8 x W | 100% | top testbench, workload |
-| Lane power, sustained compute | (input to IR) | 51.6 mW, 33.9 mW of it in the SRAMs | lane sign-off 13 (SRAM share: lane sign-off 7) |
-| Lane cells | about 25,000 (estimate); plan 29,000 at synthesis, 34,000 routed | 28,802 at synthesis, 33,229 routed | lane sign-off 13 |
-| Top cells | about 16,000 (estimate); plan 20,500 at synthesis, 32,000 routed | 20,289 at synthesis of the layout's base (20,231 for the RTL), 34,435 routed, **2,435 over the plan** (taps and fill aside) | top sign-off 8 |
-| Cells placed in all | about 216,000 (estimate); plan 252,500 and 304,000 | 250,705 at synthesis, 300,267 routed (8 x 33,229 + 34,435) | as above |
+| Lane power, sustained compute | (input to IR) | 51.6 mW, 33.9 mW of it in the SRAMs | lane sign-off 15 (SRAM share: lane sign-off 7) |
+| Lane cells | about 25,000 (estimate); plan 29,000 at synthesis, 34,000 routed | 28,802 at synthesis, 33,229 routed | lane sign-off 15 |
+| Top cells | about 16,000 (estimate); plan 20,500 at synthesis, 32,000 routed | 20,289 at synthesis of the layout's base (20,245 for the RTL), 34,415 routed, **2,415 over the plan** (taps and fill aside) | top sign-off 10 |
+| Cells placed in all | about 216,000 (estimate); plan 252,500 and 304,000 | 250,705 at synthesis, 300,247 routed (8 x 33,229 + 34,415) | as above |
 
 The plan is the specification's (Budgets, Size), set beside the requirements' estimates; the record
 of the cells that layout adds is `runs/top-cell-growth.rst`, and `runs/top-route-9.rst` gives the hold
-cells that the corner budgets added. Commits: the release run (lane sign-off 13, top sign-off 8, flat
-timing and our own checks) on `8568724`, lane sign-off 7 on `677258f`, top sign-off 3 on `20a5db4`.
+cells that the corner budgets added. Commits: the release run (lane sign-off 15, top sign-off 10, flat
+timing and our own checks) on `7742208`, lane sign-off 7 on `677258f`, top sign-off 3 on `20a5db4`.
 
 The top's timing rests on the lane's Liberty written from the routed lane, and every SRAM figure on
 the kit's typical-only SRAM Liberty, so those figures are estimates. The lane's Liberty agrees with the
@@ -68,24 +66,26 @@ are conservative.
 
 ## What is signed off and what is open
 
-Signed off, by the sign-off command in the release run on `8568724` (`runs/release-1.3.rst`): the lane
-(`lmh_lane`, lane sign-off 13, SIGNOFF PASS) and the top with its eight lanes (`lmh_top`, top sign-off
-8, SIGNOFF PASS, 29 checks passed). Every project check of that run passed but flat timing. The engine
+Signed off, by the sign-off command in the release run on `7742208` (`runs/release-1.4.rst`): the lane
+(`lmh_lane`, lane sign-off 15, SIGNOFF PASS) and the top with its eight lanes (`lmh_top`, top sign-off
+10, SIGNOFF PASS, 29 checks passed). Every project check of that run passed but flat timing. The engine
 is not signed off, because these items are open:
 
-* Flat timing of the top with its eight lanes misses the functional setup at SS by 21.1 ps (-4,197 ps in all) on the
-  weight and hidden-state inputs; every other mode and corner meets it. Flat timing
+* Flat timing of the top with its eight lanes misses the functional setup at SS by 18.7 ps (-3,401 ps
+  in all) on the weight and hidden-state inputs; every other mode and corner meets it. Flat timing
   counts the port budgets from the mean clock arrival of all registers, and the lanes' registers are
   clocked 54.3 ps (SS) and 43.3 ps (FF) after the top's. Four attempts at the lanes' clock
   (`runs/top-route-8.rst`) and a fifth at the budgets (`runs/top-route-9.rst`) missed; the lanes at the
   row's ends cannot be clocked earlier.
-* The top's routed cell count is 2,435 over the plan (34,435 against 32,000): the corner budgets
+* The top's routed cell count is 2,415 over the plan (34,415 against 32,000): the corner budgets
   that top sign-off's hold needed added 1,973 hold cells on route 9b (`runs/top-route-9.rst`), and the
-  sequencer's ECO 16 gates (`runs/sequencer-eco.rst`).
+  ECO of the RTL's changes 16 gates, less the 8 flops that it removes (`runs/sequencer-eco.rst`,
+  `runs/power-good-eco.rst`).
 * Mutants that the testbenches do not catch: lane 95 is proved equivalent from reset, lane 14 under
   the interface's step order, and lane 102 and top 109 under its frame and start rules (`make
   mutant-proofs`, `runs/mutant-proofs.rst`). Lane 102 and top 109 change an output only after inputs
-  that those rules exclude, for which the specification defines no result.
+  that those rules exclude, for which the specification defines no result. Top 109 survived the top's
+  sign-off runs up to release 1.3; in release 1.4's all 30 of the top's mutants were caught.
 * The top's abstract (LEF) and the hand-off parasitics have no check of their own.
 * Weaknesses found: the top's ECO runs with no dont-use list, so its repair placed 2,575 HB delay cells
   that the list bars elsewhere (trials with the list set are in `runs/top-route-9.rst`); `pwr_lane_req`
@@ -118,9 +118,9 @@ The test command, which CI runs, is
 It needs the tools listed in `tools/README.rst`, OpenROAD-flow-scripts with the ASAP7 platform, and the
 machine's `signoff` command, which is the project's sign-off and is a tool the project needs. Stages of
 each level are separate make targets (`lane-synth`, `lane-place`, `top-place` and so on) that restart
-from their saved databases. The top's layout starts from `make top-base`, a synthesis with the power
-sequencer of release 1.2 (`flow/top/base/README.rst`), and its final stage makes the sequencer's later
-change as an ECO; `make top-synth` synthesizes the RTL itself, which sign-off's equivalence compares
+from their saved databases. The top's layout starts from `make top-base`, a synthesis with four
+modules as release 1.2 has them (`flow/top/base/README.rst`), and its final stage makes the RTL's later
+changes as an ECO; `make top-synth` synthesizes the RTL itself, which sign-off's equivalence compares
 with. `build/` is a work folder and is never committed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on the lane
