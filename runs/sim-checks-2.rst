@@ -137,3 +137,13 @@ Scenario    Clamp samples  Lane clock   Lane reset          Off time    Result
 In scenario 1 the request now falls at 1,707.4 ns, 6 ns before it fell on release 1.2's netlists, and
 the lanes' clock does not run.
 
+
+Release 1.4
+-----------
+
+In the release run of release 1.4 (``runs/release-1.4.rst``), on its final netlists with the ECO of
+the lanes' power-good and the CONFIG error, at 6 threads, ``make power-cycle-sim`` passed with the
+same figures as release 1.3: 4,246 core cycles, every step matching the model, no top output unknown,
+1,466 clamp samples with no clamp open (562, 459 and 445 in scenarios 1 to 3), off times of 72, 72 and
+69 core cycles, and the request falling at 1,707.4 ns in scenario 1 with the lanes' clock still. Both
+broken copies failed as they must.
