@@ -51,7 +51,7 @@ Two tests were added to the top testbench from the interface, without reading th
 The sign-off command runs at most twelve bench runs, so the scales case moved into ``+test=one_row``.
 
 ===========================================  ================  =========================================
-Run (poppy, seed 1)                          RTL               Result
+Run (simulator, seed 1)                      RTL               Result
 ===========================================  ================  =========================================
 start_faults                                 ``12ad3c3``       fails: ERROR ``00000008``, ``0000000c``
                                                                expected, also 40 fabric cycles later
