@@ -785,12 +785,14 @@ the whole rate of a 64-bit HBM3E channel at 9.6 Gb/s a pin.
    * - Emit
      - ln, subtraction and 36 beats
      - about 110, of which about 75 before the first beat (top testbench,
-       power-good dip sweep at H = 256)
+       power-good dip sweep at H = 256, on the RTL of release 1.4)
 
 The total is about 525,620 cycles, or 438 us, of which compute is 99.7%.
 At W = 4 compute doubles to 1,048,576 cycles. The shortest step (H = 256,
 one row, lanes on, every stream at full rate) is 32 cycles of compute and
-reads CYCLE_COUNT 356 at W = 8 and 388 at W = 4.
+reads CYCLE_COUNT 356 at W = 8 and 388 at W = 4. The load's 86 cycles at
+H = 256 and these two counts were measured in the top testbench on the RTL
+of release 1.4 (its run record has the run).
 
 Timing
 ~~~~~~

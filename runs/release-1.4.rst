@@ -117,3 +117,21 @@ Open items
   hidden-state inputs.
 * The top's routed cell count, 34,415, is 2,415 over the specification's plan of 32,000.
 * The top's abstract (LEF) and the hand-off parasitics have no check of their own.
+
+Step-time figures
+-----------------
+
+The specification's figures for the load and the shortest step were measured on the RTL of this
+release (``f7c09bc``, the same RTL as ``7742208``) with a scratch copy of
+the top testbench, not committed, that runs the ``one_row`` case (H = 256, one row) twice more with
+the lanes on after ``+test=one_row``'s own steps, reads CYCLE_COUNT after each, and counts the core
+cycles from the first ``hs_tready`` to the first ``w_ready``. The simulator at seed 1, once with the
+package's ``LANE_WEIGHTS`` = 4 and once with a copy set to 8::
+
+  LANE_WEIGHTS 4: MEASURE load: first hs_tready to first w_ready 86 cycles
+                  MEASURE shortest step CYCLE_COUNT 388 (H 256 rows 1)
+  LANE_WEIGHTS 8: MEASURE load: first hs_tready to first w_ready 86 cycles
+                  MEASURE shortest step CYCLE_COUNT 356 (H 256 rows 1)
+
+Both runs ended BENCH PASS. The load's 86 cycles are H / 4 + 22 at H = 256; the H / 4 + 22 of other
+sizes (1,046 at H = 4,096) was not measured.
